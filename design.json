@@ -1,0 +1,39 @@
+{
+  "top": "grf",
+  "files": [
+    "rtl/grf_clock_gate.sv",
+    "rtl/grf_sync.sv",
+    "rtl/grf_sram_256x64.sv",
+    "rtl/grf_sram_64x21.sv",
+    "rtl/grf_bank.sv",
+    "rtl/grf_issue.sv",
+    "rtl/grf_router.sv",
+    "rtl/grf_operand.sv",
+    "rtl/grf_rse.sv",
+    "rtl/grf_debug_ahb.sv",
+    "rtl/grf_debug_core.sv",
+    "rtl/grf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "grf_tb",
+    "files": ["tb/grf_ref_pkg.sv", "tb/grf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/grf_ref_pkg.sv",
+  "macros": ["grf_bank", "fakeram_256x64", "fakeram7_64x21"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/grf_func.sdc"]},
+  "goal": {"figure": "bench_read_ops_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

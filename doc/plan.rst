@@ -1,0 +1,237 @@
+Implementation plan
+===================
+
+The register file is built as two signed-off levels. The bank partition
+``grf_bank`` holds 32 entries of the file and is hardened once. The top
+``grf`` places it four times, as ``u_bank0`` to ``u_bank3``, and adds the
+spine logic, the register stack engine (RSE) and the debug slave. The port
+behaviour is given in the interface specification. This document gives the
+structure behind it, the floorplan, the clocking and the budgets, and how
+the figures were derived.
+
+The process is ASAP7 on the yield-approved cell list, at 900 MHz
+(1.111 ns) at SS, 0.63 V, 100 C.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off configuration
+     - ``grf``, ``signoff/grf.toml``
+   * - Bank module and sign-off configuration
+     - ``grf_bank``, ``signoff/grf_bank.toml``
+   * - Bank instances
+     - ``u_bank0`` to ``u_bank3``, register ``n`` in ``u_bank{n mod 4}``
+   * - Clocks
+     - ``clk`` (core), ``hclk`` (fabric)
+   * - Resets
+     - ``rst_n`` (``clk``), ``hresetn`` (``hclk``), both active low
+   * - Modes
+     - ``func``, ``shift``
+   * - Sizing parameter
+     - ``WB_STAGES`` of ``grf``, 1 or 2
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Contents
+   * - ``grf_issue``
+     - top
+     - R1 of the twelve read ports, bank enables and indices, and the
+       spine's copy of the read number through R2 and R3
+   * - ``grf_router``
+     - top
+     - Write-back register WB1 (and WB2), the two-per-bank write select,
+       and the held-write count that sets ``stall``
+   * - ``grf_operand``
+     - top
+     - One per read port: bank select, bypass from the write-back stages
+       and the result inputs, and R4
+   * - ``grf_rse``
+     - top
+     - Spill, fill, eviction and refill, NaT words in two
+       ``fakeram7_64x21`` macros, and the cache link
+   * - ``grf_debug_ahb``
+     - top, ``hclk``
+     - AHB-Lite slave, the held low half and the captured register
+   * - ``grf_debug_core``
+     - top, ``clk``
+     - Takes debug requests between issue cycles and borrows the bank
+       ports
+   * - ``grf_bank``
+     - bank
+     - 32 x 65 storage flops with a clock gate per entry and byte, R2 and
+       R3 of twelve read ports with write-through, the owner read register,
+       and two ``fakeram_256x64`` macros of the spill store
+   * - ``grf_clock_gate``, ``grf_sync``, ``grf_sram_256x64``,
+       ``grf_sram_64x21``
+     - both
+     - Wrappers of the clock gate cell, the two-stage synchroniser and the
+       SRAM macros
+
+Pipeline
+--------
+
+A read accepted in issue cycle ``k`` moves one stage in each issue cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Work in the cycle before it
+   * - R1
+     - spine
+     - ``rd_num`` and ``rd_valid`` arrive 500 ps after the edge
+   * - R2
+     - bank
+     - Index and enable cross from the spine to the four banks
+   * - R3
+     - bank
+     - 32:1 read mux and write-through of the two write ports
+   * - R4
+     - spine
+     - Bank select, bypass from WB1 and the result inputs, ``wb_pred``
+   * - output
+     - spine to south edge
+     - ``op_*`` leave with a 555 ps output budget
+
+Every stage holds while ``stall`` is high. A held R3 keeps taking the
+bank's writes to its entry, so a read held in the bank still sees every
+write that reaches the bank before its R4 capture. The bypass into R4 covers
+everything still in the write-back stages and the results of the same
+cycle. Together these give the ordering rule of the interface specification
+in issue cycles, across router, reset, RSE and debug stalls alike.
+
+An earlier form of the plan let reads run on through a stall. A read then
+left before the result it depended on was accepted, because that result
+was held off by the stall. Freezing the read pipeline costs a hold input on
+each bank and a two-way select before the write-through merge of each R3.
+
+Bank ports for the owners
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RSE and the debug slave read through the bank's owner read register
+(SD), which has its own index and write-through, so they never displace a
+read held in R2 or R3. A debug read puts SD on the port 0 output for one
+cycle while ``stall`` is high, so R4 does not capture it. A spill takes the
+NaT bit of SD on a separate output. Fills and debug writes use write port
+1 once the write-back stages are empty. A command or debug access taken in
+issue cycle ``c`` thus takes effect after the results of ``c``, and the reads
+accepted in ``c-2`` to ``c``, still in the pipeline, see its writes.
+
+RSE NaT words
+~~~~~~~~~~~~~
+
+The NaT bits of on-die slots are kept in 21-bit words, three to a
+collection of 63 slots, in a ring of 126 words that alternates between the
+two NaT macros. Two consecutive words are always in different macros, so a
+group of four slots that straddles a word boundary reads or writes both
+words in one cycle. A spill keeps the two open words in registers and
+writes each one back when the group that completes it has passed. No
+collection boundary stops the spill, so a 96-register spill holds
+``stall`` for exactly 24 cycles when no write is pending.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is bit-sliced across its width. Bit ``b`` of all twelve read
+ports, both write ports and the spill data lies together on the south edge,
+which faces the spine, and the control and index pins sit near the middle
+of that edge. The two ``fakeram_256x64`` macros (16.7 x 42.0 um each) sit
+flush with the north edge at the two far corners, pins facing the centre.
+
+The outline is 2:1 at 46% starting utilization, which is synthesized cell
+area plus macro area over core area. The first estimate of 26,000 cells
+gives a core of about 150 x 75 um. The bank uses M1 to M6. A third of the
+M6 tracks is kept free for the top in fixed horizontal bands, made by M6
+routing blockages inside the bank, and the bank's M6 straps and signals
+share the other two thirds. The abstract obstructs M6 only outside the
+bands.
+
+Top
+~~~
+
+``u_bank0`` (west) and ``u_bank1`` (east) form the north row, placed R0 with
+their pins facing south. ``u_bank2`` and ``u_bank3`` form the south row,
+placed MX with their pins facing north. The spine between the rows runs the
+full width. Bank 0 lies over bank 2 and bank 1 over bank 3, so the bit
+``b`` pins of a column are merged first over a short vertical distance. The
+two column signals then meet in the operand slice for bit ``b``. The 65
+slices are spread over the whole width, about 4.6 um apart.
+
+About 1,420 horizontal wires cross the centre of the die: 780 read bits,
+260 write bits, 128 RSE refill and overflow bits, 192 bypass match lines
+and 64 router selects. At 70% of the usable M4 and M6 tracks in the spine
+and in the reserved third of M6 over the banks, the spine is about 55 um
+high, which the global-route congestion map must confirm. With channels of
+at most 10 um, the die is about 330 x 210 um.
+
+Issue inputs enter on the north edge, results and operands on the south
+edge under their bit slices, and the cache link and AHB-Lite on the east
+edge. The RSE, the debug slave, the synchronisers and the two NaT SRAMs sit
+at the east end of the spine. Top signals use M1 to M7, and M8 and M9 carry
+only power.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge and reaches the middle of the
+spine through the channel between the north banks. The top tree feeds the
+four bank clock pins, the spine registers and the NaT SRAMs, and allows for
+the bank latency that the bank's Liberty view gives. ``hclk`` feeds only the
+AHB-Lite side at the east end. The two clocks are asynchronous. Their only
+paths are the debug request, its acknowledge and the held fields, each
+behind a two-stage synchroniser or qualified by one, and bounded to 1.0 ns
+by a maximum delay.
+
+Clock gates are ICGs whose test enable is ``scan_en``. Every flop except
+the synchroniser stages is a scan flop. The bank has eight chains. The top
+has eight ``clk`` chains, each through its own segment and then
+``u_bank0`` to ``u_bank3``, and one ``hclk`` chain. ASAP7 scan flops have
+only QN, so each chain inverts. Shift runs both clocks at 100 MHz.
+
+Power
+-----
+
+The bank grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
+are its supply pins. The top adds M7, M8 and M9 straps and joins the banks
+at their M6 pins. The static IR limit of 3% per rail is shared as 1% for the
+bank and 2% for the top, since the drops add. The analysis assumes 3 mW for
+each ``fakeram_256x64`` and 1 mW for each ``fakeram7_64x21``, and the top's
+analysis carries each bank's own power from its sign-off run.
+
+Cell list and Vt
+----------------
+
+``scripts/cell_list.tcl`` builds the don't-use list from the installed
+libraries at build time: every cell with a non-integer drive in its name
+(``xp5``, ``x1p5``, ``x5p33`` and so on) in every Vt, except fill and tap
+cells, and every ``AO333``, ``AOI333``, ``OA333`` and ``OAI333`` in every Vt.
+Synthesis, repair, clock tree, hold fixing and ECO all read the list.
+Flops and the clock tree are RVT, logic is LVT, and SLVT is used only on
+critical paths, at most 25% of cells.
+
+Timing budgets
+--------------
+
+Three paths decide the clock. The result inputs reach R4 through the
+register-number compare, the per-byte youngest-writer select and a final
+two-way mux whose late leg is the result data. ``wb_pred`` enters at that
+select, so its fan-out of several hundred is buffered in parallel with the
+compare. The bank-to-spine path crosses half the die width. The write path
+runs from WB1 through the router select to the bank clock-gate enables.
+Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty,
+must be within about 5% of the period (56 ps) before routing starts.
