@@ -302,7 +302,9 @@ A spill that finds fewer than ``N`` free slots, or a fill that finds fewer
 than ``N`` slots on die while more are in memory, first waits for the link
 with ``stall`` high. Each transfer takes at least one cycle, so frames
 spilled back to back run at the rate of the link once the on-die store is
-full: about 98 cycles for each 96-register frame.
+full: 127 cycles for each 96-register frame with a cache that takes a
+request in every cycle. The spill-store SRAMs are single-ported, so an
+eviction does not overlap a spill.
 
 ``rse_cmd_ready`` stays low after a command until its NaT bookkeeping is
 done, which is at most three cycles after ``stall`` falls.
@@ -457,7 +459,8 @@ Address map
    * - ``0x404``
      - ``STATUS``
      - read
-     - Bit 0: the core side is in reset. Bit 1: a register write is
+     - Bit 0: the core side is closed: it is in reset, or it has not yet
+       seen the request low since its reset. Bit 1: a register write is
        held.
    * - ``0x408``
      - ``RSE_BSP``
@@ -495,7 +498,9 @@ A register is read and written as one 64-bit value, never torn:
 Byte enables follow ``hsize`` and ``haddr[1:0]``: a byte write enables one
 byte, a halfword two, a word four.
 
-A write of ``RSE_BSP`` sets ``bsp`` and clears ``ondie``. A write of
+A write of ``RSE_BSP`` sets ``bsp`` and clears ``ondie``. The RSE then
+spends 33 cycles deriving the memory address of ``bsp``, during which it
+takes no command and no other RSE-state access. A write of
 ``RSE_BASE_LO`` or ``RSE_BASE_HI`` sets that half of ``base``. These writes
 and the reads of RSE state reach the core side and wait while the RSE is
 busy.
@@ -523,13 +528,18 @@ When ``rst_n`` is sampled low at an edge:
 
 * ``stall`` is high from that edge on, and no transfer is accepted in a
   cycle in which ``rst_n`` is low;
-* reads and results in flight are dropped: ``op_valid`` is low from the
+* a result accepted in the cycle before ``rst_n`` first falls, or still
+  held by the router then, is written in full or not at all, so a register
+  that it names holds an unspecified value after the reset;
+* reads in flight are dropped: ``op_valid`` is low from the
   next cycle on, so only operands due in the cycle in which ``rst_n`` first
   falls are still presented;
 * the RSE returns to idle with ``bsp``, ``ondie`` and ``base`` at zero,
   and forgets an outstanding cache read;
 * ``rse_cmd_ready``, ``dc_req_valid`` and ``dc_rsp_ready`` are low;
-* a debug access waiting for the core side ends with ERROR.
+* the core side closes, and a debug access waiting for it ends with
+  ERROR. It opens again once it has seen the slave's request low, so a
+  reset of any length, even one ``clk`` cycle, ends the waiting access.
 
 Let ``x`` be the first cycle with ``rst_n`` high. ``stall`` is high in
 ``x`` and ``x+1``, and ``x+2`` is the first issue cycle, in which reads,

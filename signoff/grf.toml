@@ -38,3 +38,18 @@ reason = "scan flops replace the plain flops and are stitched after placement"
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock"]
 reason = "AHB-Lite signals that a register-file debug slave has no use for"
+
+# Functional budgets of the ports that the specification's limits leave to the implementation
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,9 @@
+# Bank, scan shift mode
+
+set grf_mode shift
+source [file dirname [info script]]/grf_bank_clocks.sdc
+
+# Scan enable is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+source [file dirname [info script]]/grf_bank_io.sdc

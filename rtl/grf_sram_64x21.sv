@@ -1,0 +1,21 @@
+// NaT store SRAM, 64 x 21
+
+module grf_sram_64x21 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [20:0] wdata,
+  output logic [20:0] rdata
+);
+
+  fakeram7_64x21 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
