@@ -16,24 +16,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "grf_tb",
-    "files": ["tb/grf_ref_pkg.sv", "tb/grf_tb.sv"],
+    "files": [
+      "tb/grf_ref_pkg.sv",
+      "tb/grf_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=bypass +seed=1",
+      "+test=nullify +seed=2",
+      "+test=router +seed=3",
+      "+test=rse +seed=4",
+      "+test=rse_link +seed=5",
+      "+test=debug +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=8",
+      "+test=workload +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/grf_ref_pkg.sv",
-  "macros": ["grf_bank", "fakeram_256x64", "fakeram7_64x21"],
+  "macros": [
+    "grf_bank",
+    "fakeram_256x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/grf_func.sdc"]},
-  "goal": {"figure": "bench_read_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/grf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

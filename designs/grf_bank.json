@@ -7,7 +7,11 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
   "reset": null,
   "bench": {
@@ -28,14 +32,40 @@
     "instance": "dut.u_bank0",
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=bypass +seed=1",
+      "+test=nullify +seed=2",
+      "+test=router +seed=3",
+      "+test=rse +seed=4",
+      "+test=rse_link +seed=5",
+      "+test=debug +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=8",
+      "+test=workload +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/grf_ref_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/grf_bank_func.sdc"]},
-  "goal": {"figure": "cell_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/grf_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -179,6 +179,8 @@ module grf_rse (
   logic [6:0]  bottom_collection_q;
   logic        convert_q;
   logic [4:0]  convert_bit_q;
+  logic        stale_q;
+  logic [5:0]  stale_pos_q;
   slot_pos_t   top_pos;
   logic [10:0] bottom_lo;
 
@@ -607,9 +609,18 @@ module grf_rse (
   logic        collect_take;
   logic        refill_done;
   logic [6:0]  refill_collection;
+  logic [6:0]  refill_first;
   logic [6:0]  refill_second;
   logic [6:0]  refill_third;
   logic [10:0] refill_lo;
+  logic        stale_hit;
+  logic [1:0]  stale_part;
+  logic [4:0]  stale_bit;
+  logic [6:0]  stale_word;
+  logic [20:0] stale_below;
+  logic [20:0] stale_fetched;
+  logic        stale_read;
+  logic        stale_read_q;
 
   assign refill_want = (background && ondie_q < 12'd96 && bottom_dword_q != 33'd0) || (state_q == CMD_WAIT && op_fill_q && ondie_q < 12'(left_q));
   assign refill_start = link_q == LINK_IDLE && evict_empty && refill_want;
@@ -617,9 +628,23 @@ module grf_rse (
   assign collect_take = rsp_take && link_collection_q;
   assign refill_done = rsp_take && !link_collection_q;
   assign refill_collection = collection_prev(bottom_collection_q);
-  assign refill_second = refill_collection + 7'd1;
-  assign refill_third = refill_collection + 7'd2;
   assign refill_lo = bottom_lo - 11'd1;
+
+  // The collection of slot bsp - 1 after a bsp write holds stale NaT words
+  // on die. It is read from memory before its first slot comes back, and
+  // only the bits below the oldest slot on die are taken from memory,
+  // because slots spilled since the write keep their own bits.
+  assign stale_hit = stale_q && bottom_dword_q[5:0] == stale_pos_q;
+  assign stale_part = (stale_pos_q >= 6'd42) ? 2'd2 : (stale_pos_q >= 6'd21) ? 2'd1 : 2'd0;
+  assign stale_bit = (stale_pos_q >= 6'd42) ? 5'(stale_pos_q - 6'd42) : (stale_pos_q >= 6'd21) ? 5'(stale_pos_q - 6'd21) : stale_pos_q[4:0];
+  assign stale_word = bottom_collection_q + 7'(stale_part);
+  assign stale_below = (21'd1 << stale_bit) - 21'd1;
+  assign stale_read = link_q == LINK_PREP && link_collection_q && stale_hit;
+
+  // pick the words to write from a read collection
+  assign refill_first = stale_hit ? bottom_collection_q : refill_collection;
+  assign refill_second = refill_first + 7'd1;
+  assign refill_third = stale_hit ? stale_word : refill_first + 7'd2;
   assign link_empty = evict_empty && link_q == LINK_IDLE;
 
   always_comb begin
@@ -648,33 +673,58 @@ module grf_rse (
       link_q <= LINK_IDLE;
       rsp_ready_q <= 1'b0;
       third_q <= 1'b0;
+      stale_read_q <= 1'b0;
     end else begin
       link_q <= link_d;
       rsp_ready_q <= link_d == LINK_RSP;
       third_q <= collect_take;
+      stale_read_q <= stale_read;
     end
   end
 
   // The last slot of a collection comes back after its collection, which
-  // is read from the doubleword just above it. The index is registered a
-  // cycle before the request is formed.
+  // is read from the doubleword just above it. A stale collection lies
+  // above its slot instead, at the end of the same 64 doublewords. The
+  // index is registered a cycle before the request is formed.
   logic [32:0] link_dword_next;
 
-  assign link_dword_next = (link_q == LINK_RSP) ? link_dword_q - 33'd1 : bottom_dword_q - 33'd1;
+  always_comb begin
+    if (link_q == LINK_IDLE && stale_hit)
+      link_dword_next = {bottom_dword_q[32:6], 6'd63};
+    else if (link_q == LINK_RSP && !stale_hit)
+      link_dword_next = link_dword_q - 33'd1;
+    else
+      link_dword_next = bottom_dword_q - 33'd1;
+  end
+
+  // pick the fetched word of the oldest slot
+  always_comb begin
+    case (stale_part)
+      2'd0: stale_fetched = dc_rsp_rdata[20:0];
+      2'd1: stale_fetched = dc_rsp_rdata[41:21];
+      default: stale_fetched = dc_rsp_rdata[62:42];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (refill_start || collect_take) begin
-      link_collection_q <= link_q == LINK_IDLE && bottom_dword_q[5:0] == 6'd0;
+      link_collection_q <= link_q == LINK_IDLE && (bottom_dword_q[5:0] == 6'd0 || stale_hit);
       link_dword_q <= link_dword_next;
     end
 
     if (collect_take) begin
-      third_macro_q <= refill_collection[0];
+      third_macro_q <= refill_third[0];
       third_addr_q <= refill_third[6:1];
     end
 
+    // The hold register takes the word on die of a stale collection while
+    // its read is in flight, and the merged word when it returns.
     if (data_valid_q && data_end_q)
       nat_hold_q <= nat_rdata[data_macro_q];
+    else if (stale_read_q)
+      nat_hold_q <= nat_rdata[stale_word[0]];
+    else if (collect_take && stale_hit)
+      nat_hold_q <= (stale_fetched & stale_below) | (nat_hold_q & ~stale_below);
     else if (collect_take)
       nat_hold_q <= dc_rsp_rdata[62:42];
   end
@@ -777,10 +827,15 @@ module grf_rse (
       nat_wr_data_d[next_index[0]] = carried;
     end
 
-    if (collect_take) begin
-      nat_wr_d[refill_collection[0]] = 1'b1;
-      nat_wr_addr_d[refill_collection[0]] = refill_collection[6:1];
-      nat_wr_data_d[refill_collection[0]] = dc_rsp_rdata[20:0];
+    // A stale collection writes only the words below that of the oldest
+    // slot here, and the merged word with the third write.
+    if (collect_take && (!stale_hit || stale_part != 2'd0)) begin
+      nat_wr_d[refill_first[0]] = 1'b1;
+      nat_wr_addr_d[refill_first[0]] = refill_first[6:1];
+      nat_wr_data_d[refill_first[0]] = dc_rsp_rdata[20:0];
+    end
+
+    if (collect_take && (!stale_hit || stale_part == 2'd2)) begin
       nat_wr_d[refill_second[0]] = 1'b1;
       nat_wr_addr_d[refill_second[0]] = refill_second[6:1];
       nat_wr_data_d[refill_second[0]] = dc_rsp_rdata[41:21];
@@ -817,6 +872,9 @@ module grf_rse (
     end else if (read_valid_q && read_end_q) begin
       nat_ce[read_word_q[0]] = 1'b1;
       nat_addr[read_word_q[0]] = read_word_q[6:1];
+    end else if (stale_read) begin
+      nat_ce[stale_word[0]] = 1'b1;
+      nat_addr[stale_word[0]] = stale_word[6:1];
     end else if (prefetch) begin
       nat_ce = 2'b11;
       nat_addr[prefetch_word[0]] = prefetch_word[6:1];
@@ -941,6 +999,7 @@ module grf_rse (
   logic [7:0]  convert_word;
   logic [6:0]  convert_mod63;
   logic        convert_over63;
+  logic [5:0]  convert_pos;
   logic [7:0]  convert_collection;
 
   assign delta_top = op_fill_q ? -4'(group_count) : 4'(group_count);
@@ -978,6 +1037,7 @@ module grf_rse (
   assign convert_word = {top_word_q, convert_over21};
   assign convert_mod63 = {bottom_dword_q[5:0], convert_in};
   assign convert_over63 = convert_mod63 >= 7'd63;
+  assign convert_pos = convert_over63 ? 6'(convert_mod63 - 7'd63) : convert_mod63[5:0];
   assign convert_collection = {bottom_collection_q, 1'b0} + (convert_over63 ? 8'd3 : 8'd0);
 
   always_ff @(posedge clk) begin
@@ -990,6 +1050,7 @@ module grf_rse (
       bottom_dword_q <= '0;
       bottom_collection_q <= '0;
       convert_q <= 1'b0;
+      stale_q <= 1'b0;
     end else if (state_we && state_sel == 2'd0) begin
       bsp_q <= state_wdata;
       ondie_q <= '0;
@@ -1000,14 +1061,17 @@ module grf_rse (
       bottom_collection_q <= '0;
       convert_q <= 1'b1;
       convert_bit_q <= 5'd31;
+      stale_q <= 1'b0;
     end else if (convert_q) begin
       top_mod96_q <= (convert_mod96 >= 8'd96) ? 7'(convert_mod96 - 8'd96) : convert_mod96[6:0];
       top_mod21_q <= convert_over21 ? 5'(convert_mod21 - 6'd21) : convert_mod21[4:0];
       top_word_q <= (convert_word >= 8'd126) ? 7'(convert_word - 8'd126) : convert_word[6:0];
-      bottom_dword_q <= {bottom_dword_q[31:6], convert_over63, convert_over63 ? 6'(convert_mod63 - 7'd63) : convert_mod63[5:0]};
+      bottom_dword_q <= {bottom_dword_q[31:6], convert_over63, convert_pos};
       bottom_collection_q <= (convert_collection >= 8'd126) ? 7'(convert_collection - 8'd126) : convert_collection[6:0];
       convert_q <= convert_d;
       convert_bit_q <= convert_bit_q - 5'd1;
+      stale_q <= convert_bit_q == 5'd0 && convert_pos != 6'd0;
+      stale_pos_q <= convert_pos;
     end else begin
       if (fire) begin
         bsp_q <= bsp_q + {{28{delta_top[3]}}, delta_top};
@@ -1025,6 +1089,11 @@ module grf_rse (
         bottom_dword_q <= bottom_moved;
         bottom_collection_q <= collection_moved;
       end
+
+      // A stale collection is valid once read, and is no longer on die
+      // once its last slot is evicted.
+      if ((collect_take && stale_hit) || (evict_take_slot && bottom_dword_q[5:0] == 6'd62))
+        stale_q <= 1'b0;
     end
   end
 
