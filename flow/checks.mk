@@ -1,0 +1,70 @@
+# Flat timing and the four-state check
+
+SHELL := /bin/bash
+BUILD ?= build
+
+.PHONY: flat-timing xcheck
+
+# Stage of the flat run: synth (no parasitics), place or cts (placement
+# estimates from each level's database), route (signoff's layout and SPEF)
+FLAT_STAGE ?= place
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= 4
+FLAT_DIR = $(BUILD)/flat/$(FLAT_STAGE)
+flat_odb_place = 3_place.odb
+flat_odb_cts = 4_cts.odb
+
+# Route stage inputs; CORNER is replaced by the corner's name
+FLAT_ROUTE_TOP_NETLIST ?= $(BUILD)/signoff/grf/layout/final.v
+FLAT_ROUTE_BANK_NETLIST ?= $(BUILD)/signoff/grf_bank/layout/final.v
+FLAT_ROUTE_TOP_SPEF ?= $(BUILD)/signoff/grf/parasitics/CORNER.spef
+FLAT_ROUTE_BANK_SPEF ?= $(BUILD)/signoff/grf_bank/parasitics/CORNER.spef
+
+flat-timing:
+	@set -o pipefail; \
+	mkdir -p $(FLAT_DIR); \
+	case "$(FLAT_STAGE)" in \
+	synth) \
+		top=$(BUILD)/grf/1_synth.v; bank=$(BUILD)/grf_bank/1_synth.v; top_spef=; bank_spef= ;; \
+	place|cts) \
+		for level in grf_bank grf; do \
+			echo "flat-timing: $(FLAT_STAGE) estimates of $$level, log in $(FLAT_DIR)/$$level.log"; \
+			if ! FLAT_STEP=estimate FLAT_LEVEL=$$level FLAT_ODB=$(BUILD)/$$level/$(flat_odb_$(FLAT_STAGE)) FLAT_OUT=$(FLAT_DIR) \
+				openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$$level.log 2>&1; then \
+				tail -n 20 $(FLAT_DIR)/$$level.log; echo "flat-timing: estimates of $$level failed"; exit 1; \
+			fi; \
+		done; \
+		top=$(FLAT_DIR)/grf.v; bank=$(FLAT_DIR)/grf_bank.v; top_spef=$(FLAT_DIR)/grf.spef; bank_spef=$(FLAT_DIR)/grf_bank.spef ;; \
+	route) \
+		top=$(FLAT_ROUTE_TOP_NETLIST); bank=$(FLAT_ROUTE_BANK_NETLIST); \
+		top_spef=$(FLAT_ROUTE_TOP_SPEF); bank_spef=$(FLAT_ROUTE_BANK_SPEF) ;; \
+	*) \
+		echo "flat-timing: unknown stage $(FLAT_STAGE)"; exit 1 ;; \
+	esac; \
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			out=$(FLAT_DIR)/$${mode}_$$corner; \
+			echo "flat-timing: $$mode at $$corner, log in $$out.log"; \
+			FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$$corner FLAT_SDC=constraints/grf_$$mode.sdc FLAT_MODE=$$mode \
+				FLAT_TOP_NETLIST=$$top FLAT_BANK_NETLIST=$$bank \
+				FLAT_TOP_SPEF=$${top_spef//CORNER/$$corner} FLAT_BANK_SPEF=$${bank_spef//CORNER/$$corner} \
+				FLAT_REPORTS=$$out FLAT_THREADS=$(FLAT_THREADS) \
+				timeout 3600 sta -no_init -exit scripts/flat_timing.tcl > $$out.log 2>&1; \
+			status=$$?; \
+			grep -E '^flat: (FAIL|ERROR|NO PARASITICS)' $$out.log; \
+			if ! grep -E '^FLAT ' $$out.log; then echo "FLAT $$mode $$corner ERROR: no summary, exit $$status"; fi; \
+			if [ $$status -ne 0 ]; then failed=$$((failed + 1)); fi; \
+		done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: $$failed of the runs failed"; exit 1; fi; \
+	echo "flat-timing: every run passed"
+
+# Four-state check after reset. Icarus cannot parse the RTL's variable
+# indices into packed arrays, so the check simulates the synthesis front
+# end's elaboration (read_slang and proc) unless XCHECK_FRONT=rtl.
+XCHECK_FRONT ?= slang
+
+xcheck:
+	@bash scripts/xcheck/run.sh --front $(XCHECK_FRONT) --out $(BUILD)/xcheck

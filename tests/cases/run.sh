@@ -1,0 +1,48 @@
+#!/bin/bash
+# Bad inputs that the own checks must reject
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=${1:-$root/build/bad_cases}
+cd "$root"
+rm -rf "$out"
+mkdir -p "$out"
+rejected=0
+accepted=0
+
+# Count a case as rejected when the check exits non-zero and prints the expected line
+expect_failure() {
+    local name=$1 pattern=$2 log=$out/$1.log
+    shift 2
+    echo "== $name: $*"
+    "$@" > "$log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -qE "$pattern" "$log"; then
+        rejected=$((rejected + 1))
+        echo "== $name rejected (exit $status): $(grep -m1 -E "$pattern" "$log")"
+    else
+        accepted=$((accepted + 1))
+        echo "== $name ACCEPTED (exit $status), log in $log"
+    fi
+}
+
+# RTL with the reset of the cache link state removed
+mkdir -p "$out/no_link_reset/rtl"
+cp rtl/*.sv "$out/no_link_reset/rtl/"
+patch -s -d "$out/no_link_reset" -p1 < "$here/xcheck_no_link_reset.patch" || exit 1
+expect_failure xcheck_no_link_reset '^xcheck: .* is .*x.* in clk cycle' \
+    bash scripts/xcheck/run.sh --front slang --source-root "$out/no_link_reset" --out "$out/no_link_reset/xcheck"
+
+# Flat timing with the core clock at half its period
+expect_failure flat_half_period '^flat: FAIL setup slack' \
+    env FLAT_STAGE=synth FLAT_CORNER=slow FLAT_SDC=tests/cases/grf_func_half_period.sdc FLAT_MODE=func \
+    FLAT_REPORTS="$out/flat_half_period" sta -no_init -exit scripts/flat_timing.tcl
+
+# Flat timing at placement with a SPEF that does not exist
+expect_failure flat_missing_spef '^flat: ERROR missing input' \
+    env FLAT_STAGE=place FLAT_CORNER=slow FLAT_TOP_SPEF="$out/none/grf.spef" FLAT_BANK_SPEF="$out/none/grf_bank.spef" \
+    FLAT_REPORTS="$out/flat_missing_spef" sta -no_init -exit scripts/flat_timing.tcl
+
+echo "bad cases: $rejected rejected, $accepted accepted"
+[ $accepted -eq 0 ]
