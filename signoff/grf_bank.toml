@@ -18,6 +18,11 @@ sdc = ["constraints/grf_bank_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The bank is tested where it stands, in the top's bench, which also needs
+# the top's NaT SRAM.
+[[macro]]
+name = "fakeram7_64x21"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
