@@ -56,9 +56,10 @@ if {$grf_mode eq "shift"} {
     set_output_delay {*}$core -max [expr {0.55 * $clk_period}] $read_outputs
     set_output_delay {*}$core -min 0 $read_outputs
 
-    # Write ports: the router picks two of eight WB1 slots for each bank and the
-    # top merges fills and debug writes, an estimated 500 ps, so 50% is outside.
-    set_input_delay {*}$core -max [expr {0.50 * $clk_period}] $write_inputs
+    # Write ports: the router registers each bank's two write ports, and the
+    # top merges fills and debug writes behind them, an estimated 300 ps with
+    # the wire, so 30% is outside.
+    set_input_delay {*}$core -max [expr {0.30 * $clk_period}] $write_inputs
     set_input_delay {*}$core -min 0 $write_inputs
 
     # Owner reads: RSE and debug registers through one select at the top, 40%.
@@ -67,9 +68,8 @@ if {$grf_mode eq "shift"} {
     set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $owner_outputs
     set_output_delay {*}$core -min 0 $owner_outputs
 
-    # own_out passes the bank unregistered to rd_data of port 0, so it comes
-    # straight from its register at 20% and leaves 25% for the select here.
-    set_input_delay {*}$core -max [expr {0.20 * $clk_period}] $owner_select
+    # own_out ends at a register here, as the other owner inputs do.
+    set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $owner_select
     set_input_delay {*}$core -min 0 $owner_select
 
     # Spill store: RSE registers drive the SRAM controls and refill data, and an

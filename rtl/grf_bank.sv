@@ -205,13 +205,21 @@ module grf_bank (
 
   assign own_nat = sd_word[64];
 
+  // The port 0 select is taken from a flop, because own_out would otherwise
+  // steer all 65 bits of port 0 across the bank late in its cycle. SD
+  // therefore reaches port 0 one cycle after own_out is asserted.
+  logic out_sd_q;
+
+  always_ff @(posedge clk)
+    out_sd_q <= own_out;
+
   // drive read ports, SD on port 0 for the owner
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       rd_data[i] = r3_word[i][63:0];
       rd_nat[i] = r3_word[i][64];
     end
-    if (own_out) begin
+    if (out_sd_q) begin
       rd_data[0] = sd_word[63:0];
       rd_nat[0] = sd_word[64];
     end

@@ -57,6 +57,7 @@ module grf_debug_core (
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_READ_WAIT,
+    PHASE_READ_SELECT,
     PHASE_READ_OUT,
     PHASE_WRITE,
     PHASE_STATE
@@ -144,11 +145,15 @@ module grf_debug_core (
         // register is used.
         PHASE_READ_WAIT: begin
           if (read_ready) begin
-            phase <= PHASE_READ_OUT;
+            phase <= PHASE_READ_SELECT;
             own_rd <= '0;
             own_out <= own_rd;
           end
         end
+
+        // The bank registers own_out, so SD reaches port 0 only in the next
+        // cycle. own_rd stays low until then to keep SD unchanged.
+        PHASE_READ_SELECT: phase <= PHASE_READ_OUT;
 
         // Raise ack only while req is still seen high. A request withdrawn by
         // hresetn after it was taken then ends without a late ack.

@@ -54,14 +54,14 @@ load_ff = 10
 [[timing.port]]
 name = "wr*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.333]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "own_out"
 modes = ["func"]
-input_ns = [0.0, 0.222]
+input_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
