@@ -82,7 +82,7 @@ Limits, errors and mode changes
      - No transfer is accepted with ``rst_n`` low, ``rst_n`` is registered
        once before it resets the logic, and ``stall`` is set from the first
        edge that samples it low.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - A read accepted with a fill sees half of the fill through the
        write-through.
      - serious
@@ -104,14 +104,14 @@ Limits, errors and mode changes
      - serious
      - Both ends of the link are reset by ``rst_n``, and a transfer needs
        ``rst_n`` high. The integration notes state the cache's part.
-     - ``test=reset_core``, RSE link model
+     - ``test=core_reset``, RSE link model
    * - After ``hresetn`` alone an old debug acknowledge completes the first
        new access.
      - serious
      - The core side drops a request whose req has fallen and acknowledges
        only a live one. The AHB side waits for ack low after reset, and the
        core side waits for req low after ``rst_n``.
-     - ``test=reset_fabric``
+     - ``test=fabric_reset``
 
 Budgets
 -------
@@ -141,7 +141,7 @@ Budgets
      - The RSE evicts and refills in idle cycles to keep a frame's room
        free, and the specification states the rate for back-to-back
        frames.
-     - ``test=rse_store``
+     - ``test=rse_link``
    * - The south-edge pins under one bank width use 58% of the M7 tracks
        over the south bank.
      - minor

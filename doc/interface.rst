@@ -333,6 +333,13 @@ The RSE writes a collection to memory right after the last slot of that
 collection, and reads it back before the first slot of that collection
 that it reads back.
 
+After a write of ``RSE_BSP`` to a value that is not a multiple of 63, the
+NaT bits of the slots of that collection below ``bsp`` are taken from the
+collection in memory, which you must have written before. The RSE reads
+that collection once, before it reads back the first of those slots or
+before it writes the collection, and keeps the bits from ``bsp`` up that it
+has spilled since.
+
 Cache link
 ~~~~~~~~~~
 

@@ -63,11 +63,12 @@ module grf_rse (
     CMD_LAST
   } cmd_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     LINK_IDLE,
     LINK_PREP,
     LINK_REQ,
-    LINK_RSP
+    LINK_RSP,
+    LINK_WRITE
   } link_state_t;
 
   // slot position in the window and the NaT ring
@@ -474,6 +475,8 @@ module grf_rse (
   logic        req_taken;
   logic        evict_take;
   logic        evict_take_slot;
+  link_state_t link_q;
+  link_state_t link_d;
 
   assign req_taken = req_valid_q && dc_req_ready && rst_n;
   assign evict_take = req_taken && req_write_q;
@@ -512,6 +515,8 @@ module grf_rse (
   logic        issue_slot;
   logic [1:0]  evict_count_d;
   logic        collection_pend_d;
+  logic        stale_end;
+  logic        stale_fetch;
   logic [63:0] evict_data;
 
   assign evict_empty = evict_count_q == 2'd0 && !collection_pend_q;
@@ -540,11 +545,18 @@ module grf_rse (
   assign background = link_want_q && state_q == CMD_IDLE && !rse_cmd_valid && !dbg_busy && !convert_q;
   assign evict_want = (background && ondie_after > 12'd1952) || (state_q == CMD_WAIT && !op_fill_q && 13'(ondie_after) + 13'(left_q) > 13'd2048);
 
+  // The last slot of a stale collection waits for the link to fetch the
+  // collection and merge it into the NaT words, because its bits below the
+  // written bsp are valid only in memory. No slot is issued while the link
+  // is busy, so the merged words are written before the eviction reads them.
+  assign stale_end = stale_q && walk_end;
+  assign stale_fetch = evict_want && stale_end;
+
   // Three items may be in flight, because the queue must take the read
   // data of the two SRAM reads that follow a refused request.
   assign evict_credit = evict_count_q != 2'd3 || evict_take;
   assign issue_collection = collection_pend_q && evict_credit;
-  assign issue_slot = !collection_pend_q && evict_want && evict_credit;
+  assign issue_slot = !collection_pend_q && evict_want && evict_credit && !stale_end && link_q == LINK_IDLE;
   assign evict_count_d = evict_count_q + 2'(issue_collection || issue_slot) - 2'(evict_take);
   assign collection_pend_d = issue_slot ? walk_end : collection_pend_q && !issue_collection;
 
@@ -595,8 +607,6 @@ module grf_rse (
   assign evict_data = data_collection_q ? {1'b0, nat_rdata[data_macro_q], nat_rdata[!data_macro_q], nat_hold_q} : sram_rdata[data_bank_q];
 
   // refill one slot at a time
-  link_state_t link_q;
-  link_state_t link_d;
   logic        link_collection_q;
   logic [32:0] link_dword_q;
   logic        rsp_ready_q;
@@ -621,9 +631,12 @@ module grf_rse (
   logic [20:0] stale_fetched;
   logic        stale_read;
   logic        stale_read_q;
+  logic        stale_start;
+  logic        stale_take;
+  logic        fetch_q;
 
   assign refill_want = (background && ondie_q < 12'd96 && bottom_dword_q != 33'd0) || (state_q == CMD_WAIT && op_fill_q && ondie_q < 12'(left_q));
-  assign refill_start = link_q == LINK_IDLE && evict_empty && refill_want;
+  assign refill_start = link_q == LINK_IDLE && evict_empty && (refill_want || stale_fetch);
   assign rsp_take = dc_rsp_valid && rsp_ready_q && rst_n;
   assign collect_take = rsp_take && link_collection_q;
   assign refill_done = rsp_take && !link_collection_q;
@@ -631,22 +644,27 @@ module grf_rse (
   assign refill_lo = bottom_lo - 11'd1;
 
   // The collection of slot bsp - 1 after a bsp write holds stale NaT words
-  // on die. It is read from memory before its first slot comes back, and
-  // only the bits below the oldest slot on die are taken from memory,
-  // because slots spilled since the write keep their own bits.
+  // on die. It is read from memory before its first slot comes back or its
+  // last slot is evicted, and only the bits below the written bsp are taken
+  // from memory, because slots spilled since the write keep their own bits.
   assign stale_hit = stale_q && bottom_dword_q[5:0] == stale_pos_q;
+  assign stale_start = stale_hit || stale_fetch;
+  assign stale_take = stale_hit || fetch_q;
   assign stale_part = (stale_pos_q >= 6'd42) ? 2'd2 : (stale_pos_q >= 6'd21) ? 2'd1 : 2'd0;
   assign stale_bit = (stale_pos_q >= 6'd42) ? 5'(stale_pos_q - 6'd42) : (stale_pos_q >= 6'd21) ? 5'(stale_pos_q - 6'd21) : stale_pos_q[4:0];
   assign stale_word = bottom_collection_q + 7'(stale_part);
   assign stale_below = (21'd1 << stale_bit) - 21'd1;
-  assign stale_read = link_q == LINK_PREP && link_collection_q && stale_hit;
+  assign stale_read = link_q == LINK_PREP && link_collection_q && stale_take;
 
   // pick the words to write from a read collection
-  assign refill_first = stale_hit ? bottom_collection_q : refill_collection;
+  assign refill_first = stale_take ? bottom_collection_q : refill_collection;
   assign refill_second = refill_first + 7'd1;
-  assign refill_third = stale_hit ? stale_word : refill_first + 7'd2;
+  assign refill_third = stale_take ? stale_word : refill_first + 7'd2;
   assign link_empty = evict_empty && link_q == LINK_IDLE;
 
+  // After a fetch for the eviction the link stays in LINK_WRITE until the
+  // merged word is written, so that no command or eviction reads the NaT
+  // words before.
   always_comb begin
     link_d = link_q;
     case (link_q)
@@ -659,12 +677,17 @@ module grf_rse (
         if (req_taken)
           link_d = LINK_RSP;
       end
-      default: begin
+      LINK_RSP: begin
         if (collect_take)
-          link_d = LINK_PREP;
+          link_d = fetch_q ? LINK_WRITE : LINK_PREP;
         else if (refill_done)
           link_d = LINK_IDLE;
       end
+      LINK_WRITE: begin
+        if (!third_q)
+          link_d = LINK_IDLE;
+      end
+      default: link_d = LINK_IDLE;
     endcase
   end
 
@@ -674,11 +697,14 @@ module grf_rse (
       rsp_ready_q <= 1'b0;
       third_q <= 1'b0;
       stale_read_q <= 1'b0;
+      fetch_q <= 1'b0;
     end else begin
       link_q <= link_d;
       rsp_ready_q <= link_d == LINK_RSP;
       third_q <= collect_take;
       stale_read_q <= stale_read;
+      if (refill_start)
+        fetch_q <= stale_fetch;
     end
   end
 
@@ -689,7 +715,7 @@ module grf_rse (
   logic [32:0] link_dword_next;
 
   always_comb begin
-    if (link_q == LINK_IDLE && stale_hit)
+    if (link_q == LINK_IDLE && stale_start)
       link_dword_next = {bottom_dword_q[32:6], 6'd63};
     else if (link_q == LINK_RSP && !stale_hit)
       link_dword_next = link_dword_q - 33'd1;
@@ -708,7 +734,7 @@ module grf_rse (
 
   always_ff @(posedge clk) begin
     if (refill_start || collect_take) begin
-      link_collection_q <= link_q == LINK_IDLE && (bottom_dword_q[5:0] == 6'd0 || stale_hit);
+      link_collection_q <= link_q == LINK_IDLE && (bottom_dword_q[5:0] == 6'd0 || stale_start);
       link_dword_q <= link_dword_next;
     end
 
@@ -723,7 +749,7 @@ module grf_rse (
       nat_hold_q <= nat_rdata[data_macro_q];
     else if (stale_read_q)
       nat_hold_q <= nat_rdata[stale_word[0]];
-    else if (collect_take && stale_hit)
+    else if (collect_take && stale_take)
       nat_hold_q <= (stale_fetched & stale_below) | (nat_hold_q & ~stale_below);
     else if (collect_take)
       nat_hold_q <= dc_rsp_rdata[62:42];
@@ -827,15 +853,15 @@ module grf_rse (
       nat_wr_data_d[next_index[0]] = carried;
     end
 
-    // A stale collection writes only the words below that of the oldest
-    // slot here, and the merged word with the third write.
-    if (collect_take && (!stale_hit || stale_part != 2'd0)) begin
+    // A stale collection writes only the words below that of the written
+    // bsp here, and the merged word with the third write.
+    if (collect_take && (!stale_take || stale_part != 2'd0)) begin
       nat_wr_d[refill_first[0]] = 1'b1;
       nat_wr_addr_d[refill_first[0]] = refill_first[6:1];
       nat_wr_data_d[refill_first[0]] = dc_rsp_rdata[20:0];
     end
 
-    if (collect_take && (!stale_hit || stale_part == 2'd2)) begin
+    if (collect_take && (!stale_take || stale_part == 2'd2)) begin
       nat_wr_d[refill_second[0]] = 1'b1;
       nat_wr_addr_d[refill_second[0]] = refill_second[6:1];
       nat_wr_data_d[refill_second[0]] = dc_rsp_rdata[41:21];
@@ -1090,9 +1116,8 @@ module grf_rse (
         bottom_collection_q <= collection_moved;
       end
 
-      // A stale collection is valid once read, and is no longer on die
-      // once its last slot is evicted.
-      if ((collect_take && stale_hit) || (evict_take_slot && bottom_dword_q[5:0] == 6'd62))
+      // clear a stale collection once read back
+      if (collect_take && stale_take)
         stale_q <= 1'b0;
     end
   end
