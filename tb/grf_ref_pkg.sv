@@ -196,6 +196,8 @@ package grf_ref_pkg;
     slot_t       slots [longint];
     bit          partial [longint];
     longint      last_collection_read;
+    longint      kept_group;
+    int          kept_slots;
     bit          collection_due;
     longint      collection_due_group;
     bit [63:0]   mem [longint];
@@ -227,6 +229,7 @@ package grf_ref_pkg;
     longint      debug_taken;
     longint      debug_behind_router;
     longint      rse_write_until;
+    longint      derive_until;
     longint      last_link_active;
     longint      ready_suspects [$];
 
@@ -273,6 +276,8 @@ package grf_ref_pkg;
       cmd_cycle = -1;
       bookkeeping_until = -1;
       last_collection_read = -1;
+      kept_group = -1;
+      kept_slots = 0;
       collection_due = 0;
       collection_due_group = -1;
       read_outstanding = 0;
@@ -298,6 +303,7 @@ package grf_ref_pkg;
       debug_taken = 0;
       debug_behind_router = 0;
       rse_write_until = -1;
+      derive_until = -1;
       last_link_active = -100;
       measure = 0;
       window_from = NEVER;
@@ -542,6 +548,7 @@ package grf_ref_pkg;
           slots.delete();
           partial.delete();
           last_collection_read = -1;
+          kept_group = -1;
           collection_due = 0;
           min_len = 0;
           max_len = 2;
@@ -579,6 +586,7 @@ package grf_ref_pkg;
       slots.delete();
       partial.delete();
       last_collection_read = -1;
+      kept_group = -1;
       collection_due = 0;
       read_outstanding = 0;
       response_wait = 0;
@@ -592,6 +600,7 @@ package grf_ref_pkg;
       longint index;
       longint s;
       longint count;
+      bit [63:0] collection;
 
       link_transfers++;
       if (addr[2:0] != 3'b000 || longint'(addr) < base) begin
@@ -611,11 +620,25 @@ package grf_ref_pkg;
         if (index == 63) begin
           if (!collection_due || collection_due_group != group)
             fail($sformatf("NaT collection %0d written, not right after slot %0d", group, 63 * group + 62));
+          // Test exists() on its own, since Verilator may evaluate both sides
+          // of && and a read of a missing key adds it.
           for (int i = 0; i < 63; i++) begin
             s = 63 * group + i;
-            if (slots.exists(s) && slots[s].value.nat_known && wdata[i] != slots[s].value.nat)
-              fail($sformatf("NaT collection %0d bit %0d is %0b, slot %0d has NaT %0b",
-                             group, i, wdata[i], s, slots[s].value.nat));
+            if (slots.exists(s)) begin
+              if (slots[s].value.nat_known && wdata[i] != slots[s].value.nat)
+                fail($sformatf("NaT collection %0d bit %0d is %0b, slot %0d has NaT %0b",
+                               group, i, wdata[i], s, slots[s].value.nat));
+            end
+          end
+          // Slots left in memory by a write of bsp keep their NaT bits from memory.
+          if (group == kept_group) begin
+            collection = mem_read(longint'(addr));
+            for (int i = 0; i < kept_slots; i++) begin
+              s = 63 * group + i;
+              if (!slots.exists(s) && wdata[i] != collection[i])
+                fail($sformatf("NaT collection %0d bit %0d is %0b, slot %0d in memory has NaT %0b",
+                               group, i, wdata[i], s, collection[i]));
+            end
           end
           if (wdata[63]) fail($sformatf("NaT collection %0d has bit 63 set", group));
           collection_due = 0;
@@ -770,12 +793,16 @@ package grf_ref_pkg;
         end
         DEBUG_BSP_WRITE: begin
           rse_write_until = cycle + 64;
+          derive_until = cycle + 33;
           bsp = longint'(access.data[31:0]);
           mem_top = bsp;
           slots.delete();
           partial.delete();
           last_collection_read = -1;
           collection_due = 0;
+          // the slots of bsp's collection below bsp stay in memory
+          kept_group = (bsp % 63 != 0) ? bsp / 63 : -1;
+          kept_slots = int'(bsp % 63);
         end
         DEBUG_BASE_LO_WRITE: begin
           rse_write_until = cycle + 64;
@@ -916,7 +943,8 @@ package grf_ref_pkg;
         if (out.dc_req_valid && out.dc_req_addr[2:0] != 3'b000)
           fail($sformatf("link address 0x%h is not doubleword aligned", out.dc_req_addr));
       end
-      if (out.dc_req_valid || read_outstanding || cmd_busy) begin
+      // the link has nothing to move while the address of a written bsp is derived
+      if (out.dc_req_valid || read_outstanding || cmd_busy || cycle <= derive_until) begin
         link_idle = 0;
       end else begin
         link_idle++;

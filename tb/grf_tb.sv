@@ -843,6 +843,7 @@ module grf_tb;
     knobs_t conflict;
     int m;
     int b;
+    int slots [3];
     init_registers();
     $display("grf_tb: three to eight results for one bank");
     knobs = knobs_default();
@@ -869,6 +870,23 @@ module grf_tb;
       end
       issue();
     end
+
+    // Place three results for one bank in every combination of slots, and
+    // read them back in the same cycle.
+    $display("grf_tb: every set of three slots for each bank");
+    for (b = 0; b < 4; b++)
+      for (int first = 0; first < 8; first++)
+        for (int second = first + 1; second < 8; second++)
+          for (int third = second + 1; third < 8; third++) begin
+            stage_clear();
+            slots = '{first, second, third};
+            foreach (slots[k]) begin
+              m = 4 * rng.below(32) + b;
+              stage_result(slots[k], m, rng.next(), pick_be(knobs), rng.chance(20), 1'b1);
+              stage_read(k, m);
+            end
+            issue();
+          end
     idle(6);
   endtask
 
@@ -919,6 +937,7 @@ module grf_tb;
   task automatic test_rse_link();
     knobs_t knobs;
     longint evicted;
+    longint written;
     bit     reset_done;
     init_registers();
     knobs = knobs_default();
@@ -986,8 +1005,57 @@ module grf_tb;
     wait_settled();
     run_cmd(2, 0, 64'h0000_0003_0000_0000, knobs);
     for (int i = 0; i < 6; i++) run_cmd(i / 3, rng.range(1, 96), '0, knobs);
+
+    // Write bsp in the middle of a collection and spill until the evictions
+    // pass its last slot. The slots below bsp are in memory, so the NaT
+    // collection then written must keep their bits.
+    $display("grf_tb: evicting through the collection of a written bsp");
+    wait_settled();
+    background_start(knobs);
+    ahb_push(1, 2, BSP_ADDR, 32'(63 * 40 + 40));
+    ahb_drain();
+    background_stop();
+    for (int i = 0; i < 21; i++) run_cmd(0, FRAME, '0, knobs);
+    written = model.collections_written;
+    for (int n = 0; n < 1000 && model.collections_written == written; n++) begin
+      stage_random(knobs);
+      issue();
+    end
+    if (model.collections_written == written) model.fail("no NaT collection written after the write of bsp");
+
+    // fill back below the written bsp
+    for (int i = 0; i < 21; i++) run_cmd(1, FRAME, '0, knobs);
+    run_cmd(1, 60, '0, knobs);
+    $display("grf_tb: fills done at bsp %0d", model.bsp);
     traffic(knobs, 10);
     idle(8);
+  endtask
+
+  // Debug read of register n, with results for n held by the router in
+  // every issue cycle until the read ends
+  task automatic debug_read_held(int n);
+    int first;
+    int second;
+    bit done;
+    first = (n + 4 * rng.range(1, 15)) % 128;
+    second = (n + 4 * rng.range(16, 31)) % 128;
+    done = 0;
+    ahb_read_reg(n);
+    fork
+      begin
+        ahb_drain();
+        done = 1;
+      end
+      while (!done) begin
+        stage_clear();
+        stage_read(rng.below(12), n);
+        stage_result(0, first, rng.next(), 8'hff, rng.chance(30), 1'b1);
+        stage_result(1, second, rng.next(), 8'(rng.next()), rng.chance(30), 1'b1);
+        stage_result(2, n, rng.next(), 8'hff, rng.chance(50), 1'b1);
+        stage_result(3, n, rng.next(), 8'(rng.next()), rng.chance(50), 1'b1);
+        issue();
+      end
+    join
   endtask
 
   task automatic test_debug();
@@ -995,6 +1063,8 @@ module grf_tb;
     ahb_transfer_t transfer;
     int n;
     int m;
+    longint behind;
+    longint collections;
     init_registers();
     knobs = knobs_default();
     knobs.lo = 0;
@@ -1030,8 +1100,20 @@ module grf_tb;
       else ahb_write_reg(n, rng.next(), rng.chance(50));
     end
     ahb_drain();
+    background_stop();
+
+    // The held results are written after the cycle that takes the read, so
+    // the read must wait for them.
+    $display("grf_tb: debug reads of a register with results held by the router");
+    behind = model.debug_behind_router;
+    for (int i = 0; i < 6; i++) debug_read_held(rng.below(128));
+    $display("grf_tb: %0d debug reads taken behind router stalls", model.debug_behind_router - behind);
+    if (model.debug_behind_router - behind < 6)
+      model.fail($sformatf("only %0d of 6 debug reads were taken behind router stalls",
+                           model.debug_behind_router - behind));
     conflicts_with_debug = 0;
     background_knobs.result_pct = 50;
+    background_start(knobs);
 
     $display("grf_tb: byte and halfword writes");
     for (int i = 0; i < 8; i++) begin
@@ -1100,6 +1182,20 @@ module grf_tb;
     run_cmd(1, FRAME, '0, knobs);
     run_cmd(0, 20, '0, knobs);
     traffic(knobs, 10);
+
+    // Write bsp as the last slot of a collection, so that the 62 slots below
+    // it are in memory. The first refill must read that collection first.
+    $display("grf_tb: bsp written at the last slot of a collection");
+    wait_settled();
+    collections = model.collections_read;
+    background_start(knobs);
+    ahb_push(1, 2, BSP_ADDR, 32'(63 * 3 + 62));
+    ahb_drain();
+    background_stop();
+    run_cmd(1, 8, '0, knobs);
+    wait_settled();
+    traffic(knobs, 10);
+    if (model.collections_read == collections) model.fail("no NaT collection read after the write of bsp");
 
     $display("grf_tb: debug accesses while the RSE is busy");
     for (int i = 0; i < 4; i++) begin
