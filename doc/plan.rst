@@ -231,7 +231,12 @@ Three paths decide the clock. The result inputs reach R4 through the
 register-number compare, the per-byte youngest-writer select and a final
 two-way mux whose late leg is the result data. ``wb_pred`` enters at that
 select, so its fan-out of several hundred is buffered in parallel with the
-compare. The bank-to-spine path crosses half the die width. The write path
-runs from WB1 through the router select to the bank clock-gate enables.
+compare. The bank-to-spine path crosses half the die width. The router selects
+each bank's two writes as the results are accepted and registers them, so
+the bank write ports leave flops early in the cycle. Inside the bank each
+write index is compared with thirteen read indices whose hit signals fan
+out across the whole width into the write-through merges, and that path
+needs the early ports: the first bank placement missed by 138 ps with the
+write ports arriving at half the cycle.
 Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty,
 must be within about 5% of the period (56 ps) before routing starts.

@@ -56,12 +56,26 @@ module grf_router #(
     three_or_more = three[0] || three[1] || (two[0] && one[1]) || (one[0] && two[1]);
   endfunction
 
+  // check whether two or more bits are set
+  function automatic logic two_or_more(input logic [7:0] bits);
+    logic [1:0][3:0] half;
+    logic [1:0]      one;
+    logic [1:0]      two;
+    half = bits;
+    for (int h = 0; h < 2; h++) begin
+      one[h] = half[h] != 4'd0;
+      two[h] = (half[h][0] && half[h][1]) || (half[h][0] && half[h][2]) || (half[h][0] && half[h][3])
+            || (half[h][1] && half[h][2]) || (half[h][1] && half[h][3]) || (half[h][2] && half[h][3]);
+    end
+    two_or_more = two[0] || two[1] || (one[0] && one[1]);
+  endfunction
+
   // accepted results
   assign in_take = wb_valid & {8{accept}} & wb_pred;
 
   // The write order is fixed when a result is accepted. Each entry carries
-  // its rank among the accepted results of its bank, so the bank ports
-  // select on rank 0 and 1 straight from flops instead of a priority chain.
+  // its rank among the accepted results of its bank, so held and staged
+  // writes are found by rank instead of a priority chain.
   logic [7:0][2:0]                  in_rank;
   logic [WB_STAGES-1:0][7:0][2:0]   wbq_rank;
 
@@ -81,6 +95,7 @@ module grf_router #(
   logic [7:0][63:0]    last_data;
   logic [7:0]          last_nat;
   logic [7:0][2:0]     last_rank;
+  logic [7:0]          last_left;
 
   assign last_valid = wbq_valid[LAST];
   assign last_num = wbq_num[LAST];
@@ -89,38 +104,9 @@ module grf_router #(
   assign last_nat = wbq_nat[LAST];
   assign last_rank = wbq_rank[LAST];
 
-  // select rank 0 and 1 of each bank
-  logic [3:0][1:0][7:0] pick;
-  logic [7:0]           last_left;
-
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int j = 0; j < 8; j++) begin
-        pick[b][0][j] = last_valid[j] && last_num[j][1:0] == 2'(b) && last_rank[j] == 3'd0;
-        pick[b][1][j] = last_valid[j] && last_num[j][1:0] == 2'(b) && last_rank[j] == 3'd1;
-      end
-    end
     for (int j = 0; j < 8; j++) begin
       last_left[j] = last_valid[j] && last_rank[j][2:1] != 2'd0;
-    end
-  end
-
-  // drive the bank write ports
-  always_comb begin
-    bank_wr_idx = '0;
-    bank_wr_be = '0;
-    bank_wr_data = '0;
-    bank_wr_nat = '0;
-    for (int b = 0; b < 4; b++) begin
-      for (int p = 0; p < 2; p++) begin
-        bank_wr_en[b][p] = pick[b][p] != 8'd0;
-        for (int j = 0; j < 8; j++) begin
-          bank_wr_idx[b][p] = bank_wr_idx[b][p] | ({5{pick[b][p][j]}} & last_num[j][6:2]);
-          bank_wr_be[b][p] = bank_wr_be[b][p] | ({8{pick[b][p][j]}} & last_be[j]);
-          bank_wr_data[b][p] = bank_wr_data[b][p] | ({64{pick[b][p][j]}} & last_data[j]);
-          bank_wr_nat[b][p] = bank_wr_nat[b][p] | (pick[b][p][j] & last_nat[j]);
-        end
-      end
     end
   end
 
@@ -142,30 +128,72 @@ module grf_router #(
     end
   end
 
+  // entries that move into the last stage when it empties, and the first
+  // two of each bank
+  logic [7:0][6:0]      feed_num;
+  logic [7:0][7:0]      feed_be;
+  logic [7:0][63:0]     feed_data;
+  logic [7:0]           feed_nat;
+  logic [3:0][1:0][7:0] feed_pick;
+
   // Stall on what the last stage takes when it empties. Note that
   // clear_after leaves out the results accepted in this cycle, because its
   // users sample it only in stall cycles.
   if (WB_STAGES == 1) begin : g_feed_input
-    logic [3:0] bank_crowded;
+    logic [3:0][7:0] bank_take;
+    logic [3:0]      bank_crowded;
+
+    assign feed_num = wb_num;
+    assign feed_be = wb_be;
+    assign feed_data = wb_data;
+    assign feed_nat = wb_nat;
 
     // count the results of each bank, with accept applied last
     always_comb begin
       for (int b = 0; b < 4; b++) begin
-        logic [7:0] bank_take;
         for (int j = 0; j < 8; j++) begin
-          bank_take[j] = wb_valid[j] && wb_num[j][1:0] == 2'(b) && wb_pred[j];
+          bank_take[b][j] = wb_valid[j] && wb_num[j][1:0] == 2'(b) && wb_pred[j];
         end
-        bank_crowded[b] = three_or_more(bank_take);
+        bank_crowded[b] = three_or_more(bank_take[b]);
+      end
+    end
+
+    // The results arrive late, so the first and second result of each bank
+    // are found from the lower slots of that bank, not from in_rank.
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        for (int j = 0; j < 8; j++) begin
+          logic [7:0] below;
+          below = bank_take[b] & 8'((1 << j) - 1);
+          feed_pick[b][0][j] = accept && bank_take[b][j] && below == 8'd0;
+          feed_pick[b][1][j] = accept && bank_take[b][j] && below != 8'd0 && !two_or_more(below);
+        end
       end
     end
 
     assign feed_held = accept && bank_crowded != 4'd0;
     assign clear_after = drain;
   end else begin : g_feed_stage
+    assign feed_num = wbq_num[LAST - 1];
+    assign feed_be = wbq_be[LAST - 1];
+    assign feed_data = wbq_data[LAST - 1];
+    assign feed_nat = wbq_nat[LAST - 1];
+
     always_comb begin
       feed_held = 1'b0;
       for (int j = 0; j < 8; j++) begin
         feed_held = feed_held || (wbq_valid[LAST - 1][j] && wbq_rank[LAST - 1][j][2:1] != 2'd0);
+      end
+    end
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int j = 0; j < 8; j++) begin
+            feed_pick[b][p][j] = wbq_valid[LAST - 1][j] && feed_num[j][1:0] == 2'(b)
+                              && wbq_rank[LAST - 1][j] == 3'(p);
+          end
+        end
       end
     end
 
@@ -216,6 +244,77 @@ module grf_router #(
         wbq_rank[LAST][j] <= last_rank[j] - 3'd2;
       end
     end
+  end
+
+  // The bank write ports come straight from flops that hold the writes of
+  // the next cycle. Inside the bank each write index is compared with every
+  // read index and the hits spread over the full bank width, so a select
+  // from the last stage in the same cycle would arrive too late.
+  logic                      load_feed;
+  logic                      load_left;
+  logic [7:0][6:0]           next_num;
+  logic [7:0][7:0]           next_be;
+  logic [7:0][63:0]          next_data;
+  logic [7:0]                next_nat;
+  logic [3:0][1:0][7:0]      pick;
+  logic [3:0][1:0]           wr_en_next;
+  logic [3:0][1:0][4:0]      wr_idx_next;
+  logic [3:0][1:0][7:0]      wr_be_next;
+  logic [3:0][1:0][63:0]     wr_data_next;
+  logic [3:0][1:0]           wr_nat_next;
+
+  // Gate both picks with reset, because a reset empties the stages.
+  assign load_feed = drain && !reset;
+  assign load_left = last_held && !reset;
+
+  // last stage contents after this cycle
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      next_num[j] = drain ? feed_num[j] : last_num[j];
+      next_be[j] = drain ? feed_be[j] : last_be[j];
+      next_data[j] = drain ? feed_data[j] : last_data[j];
+      next_nat[j] = drain ? feed_nat[j] : last_nat[j];
+    end
+  end
+
+  // pick the entries that will be rank 0 and 1
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j < 8; j++) begin
+          pick[b][p][j] = (load_feed && feed_pick[b][p][j])
+                       || (load_left && last_valid[j] && last_num[j][1:0] == 2'(b) && last_rank[j] == 3'(p + 2));
+        end
+      end
+    end
+  end
+
+  // merge the picked entries
+  always_comb begin
+    wr_idx_next = '0;
+    wr_be_next = '0;
+    wr_data_next = '0;
+    wr_nat_next = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        wr_en_next[b][p] = pick[b][p] != 8'd0;
+        for (int j = 0; j < 8; j++) begin
+          wr_idx_next[b][p] = wr_idx_next[b][p] | ({5{pick[b][p][j]}} & next_num[j][6:2]);
+          wr_be_next[b][p] = wr_be_next[b][p] | ({8{pick[b][p][j]}} & next_be[j]);
+          wr_data_next[b][p] = wr_data_next[b][p] | ({64{pick[b][p][j]}} & next_data[j]);
+          wr_nat_next[b][p] = wr_nat_next[b][p] | (pick[b][p][j] & next_nat[j]);
+        end
+      end
+    end
+  end
+
+  // bank write registers
+  always_ff @(posedge clk) begin
+    bank_wr_en <= wr_en_next;
+    bank_wr_idx <= wr_idx_next;
+    bank_wr_be <= wr_be_next;
+    bank_wr_data <= wr_data_next;
+    bank_wr_nat <= wr_nat_next;
   end
 
 endmodule
