@@ -1,0 +1,92 @@
+# Top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+read_kit $corners
+read_db $build_dir/2_floorplan.odb
+read_constraints $sdc
+routing_settings
+
+# Swap the flops for scan flops, all but the synchroniser stages, which
+# stay as they are and untouched by repair
+set sync_instances [sync_instance_names $netlist $rtl_files $sync_module]
+set sync_count [find_sync_flops $flop_master $sync_stages]
+puts "scan: synchronisers [join $sync_instances {, }], $sync_count stage flops"
+if {[llength $sync_instances] == 0 || $sync_count != $sync_stages * [llength $sync_instances]} {
+  error "found $sync_count synchroniser stage flops for [llength $sync_instances] synchronisers"
+}
+foreach name [dict keys $sync_flops] {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
+scan_swap $flop_master $scan_master $scan_enable
+global_connect
+
+# Global placement
+apply_dont_use
+global_placement -density $place_density {*}$place_options
+progress place "global placement"
+
+# Stitch by location: each clk chain runs through its top segment, then the
+# banks in the order that the netlist already connects
+set block [ord::get_db_block]
+set segments [order_chains [scan_flops $scan_master $chain_clock] $chain_count $chain_band]
+set chain_list {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set in_port [port_name "scan_in\[$k\]"]
+  set head [port_net $in_port]
+  set first_bank {}
+  foreach iterm [$head getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend first_bank $iterm
+    }
+  }
+  if {[llength $first_bank] != 1} {
+    error "$in_port reaches [llength $first_bank] bank scan pins, expected one"
+  }
+  set tail [connect_chain [lindex $segments $k] $head]
+  move_sink [lindex $first_bank 0] $tail
+  lappend chain_list $k $chain_clock $in_port [port_name "scan_out\[$k\]"]
+}
+
+# The hclk chain holds the fabric side's own flops
+set fabric_flops [lindex [order_chains [scan_flops $scan_master $fabric_clock] 1 $chain_band] 0]
+set in_port [port_name "scan_in\[$fabric_chain\]"]
+set out_port [port_name "scan_out\[$fabric_chain\]"]
+set tail [connect_chain $fabric_flops [port_net $in_port]]
+move_sink [$block findBTerm $out_port] $tail
+lappend chain_list $fabric_chain $fabric_clock $in_port $out_port
+write_chain_list $build_dir/scan_chains.txt $chain_list
+puts "scan: $chain_count $chain_clock segments of [llength [lindex $segments 0]] to\
+  [llength [lindex $segments end]] flops, [llength $fabric_flops] $fabric_clock flops"
+estimate_parasitics -placement
+
+# Constraints, macros and supplies at global placement
+check_constrained
+check_macro_places [planned_macros]
+check_supply_pins 1
+
+# Buffer the ports, then repair slew, capacitance and fanout
+buffer_ports
+repair_design
+global_connect
+progress place "port buffers and design repair"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+progress place "legal placement"
+
+# Setup repair
+source $root/flow/$design/eco.tcl
+
+# Reports and the database
+check_supply_pins
+set worst [report_stage_timing 3_place]
+report_placement_summary 3_place
+report_target 3_place $worst $setup_target
+save_stage 3_place
+report_congestion 3_place
+save_picture $reports_dir/3_place.png [session_lefs]

@@ -1,0 +1,177 @@
+# Top level settings
+
+set design grf
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+foreach library [glob $root/flow/lib/*.tcl] {
+  source $library
+}
+
+# Inputs and outputs
+set build_dir [env_or PNR_BUILD_DIR $root/build/$design]
+set bank_dir [env_or PNR_BANK_DIR [file dirname $build_dir]/grf_bank]
+set reports_dir $build_dir/reports
+set netlist [env_or PNR_NETLIST $build_dir/1_synth.v]
+set sdc [env_or PNR_SDC $root/constraints/${design}_flow.sdc]
+set views_sdc [env_or PNR_VIEWS_SDC $root/constraints/${design}_views.sdc]
+set dont_use_file [env_or PNR_DONT_USE $root/build/lib/dont_use.txt]
+set rtl_files [glob -nocomplain $root/rtl/*.sv]
+file mkdir $reports_dir
+
+# Kit, corners and macros; the banks from their placed abstract
+set threads 8
+set corners {SS FF}
+set flavours {R L SL}
+set bank_master grf_bank
+set nat_master fakeram7_64x21
+set macro_lefs [list $bank_dir/grf_bank.lef $platform_dir/lef/fakeram7_64x21.lef]
+set macro_libs [dict create \
+  SS [list $bank_dir/grf_bank_SS.lib $lib_dir/fakeram7_64x21.lib] \
+  FF [list $bank_dir/grf_bank_FF.lib $lib_dir/fakeram7_64x21.lib]]
+
+# Die: two rows of banks around the spine. The channels stay under 10 um on
+# the M5 track pitch, so that the banks' M5 pins land on the top's tracks.
+set channel 9.984
+set edge_margin 2.5
+set spine_height 55.0
+set bank_halo 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set macro_grid 0.048
+set nat_halo 2.0
+set nat_gap 2.16
+
+# Planned macro places: {x y orientation} by instance. Banks in name order
+# go north-west, north-east, south-west, south-east; the north row faces its
+# ports south (R0), the south row north (MX). The NaT SRAMs stand at the east
+# end of the spine, flush with the core, pins facing west.
+proc planned_macros {} {
+  set block [ord::get_db_block]
+  set banks [macro_insts $::bank_master]
+  if {[llength $banks] != 4} {
+    error "expected four $::bank_master macros, found [llength $banks]"
+  }
+  set master [[lindex $banks 0] getMaster]
+  set width [dbu_to_um [$master getWidth]]
+  set height [dbu_to_um [$master getHeight]]
+  set west $::channel
+  set east [expr {2 * $::channel + $width}]
+  set south $::edge_margin
+  set north [expr {$::edge_margin + $height + $::spine_height}]
+  set plan {}
+  foreach bank $banks x [list $west $east $west $east] y [list $north $north $south $south] \
+      orientation {R0 R0 MX MX} {
+    dict set plan [$bank getName] [list $x $y $orientation]
+  }
+
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set rams [macro_insts $::nat_master]
+  if {[llength $rams] != 2} {
+    error "expected two $::nat_master macros, found [llength $rams]"
+  }
+  set ram [[lindex $rams 0] getMaster]
+  set ram_width [dbu_to_um [$ram getWidth]]
+  set ram_height [dbu_to_um [$ram getHeight]]
+  set x [snap_down [expr {$spine_x1 - $ram_width}] $::macro_grid]
+  set middle [expr {($spine_y0 + $spine_y1) / 2}]
+  set upper [snap_up [expr {$middle + $::nat_gap / 2}] $::macro_grid]
+  set lower [snap_down [expr {$middle - $::nat_gap / 2 - $ram_height}] $::macro_grid]
+  foreach ram $rams y [list $upper $lower] {
+    dict set plan [$ram getName] [list $x $y R0]
+  }
+  return $plan
+}
+
+# Rows of the spine {x0 y0 x1 y1}, between the bank rows and inside the core
+proc spine_box {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set height [dbu_to_um [[[ord::get_db] findMaster $::bank_master] getHeight]]
+  set y0 [expr {$::edge_margin + $height + $::bank_halo}]
+  set y1 [expr {$::edge_margin + $height + $::spine_height - $::bank_halo}]
+  set rows_y0 [dbu_to_um [$core yMin]]
+  set y0 [expr {$rows_y0 + [snap_up [expr {$y0 - $rows_y0}] $::row_height]}]
+  set y1 [expr {$rows_y0 + [snap_down [expr {$y1 - $rows_y0}] $::row_height]}]
+  return [list [dbu_to_um [$core xMin]] $y0 [dbu_to_um [$core xMax]] $y1]
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins: issue on the north edge, results and operands under their slices on
+# the south edge, cache link and AHB on the east edge beside the spine
+set vertical_pin_layer M7
+set horizontal_pin_layer M6
+set pin_margin 2.0
+set pin_group_gap 1.0
+set pin_group_pitch 0.128
+set data_width 64
+set slice_buses {op_data 12 wb_data 8}
+set nat_ports {op_nat 12 wb_nat 8}
+set south_group {wb_valid wb_num wb_be wb_pred op_valid}
+set north_ports {rd_valid rd_num rse_cmd_valid rse_cmd_op rse_cmd_count rse_cmd_addr rse_cmd_ready
+  stall rst_n scan_en scan_in scan_out}
+set east_ports {dc_ h}
+set clock_port clk
+set pin_sides {
+  {rd_* top M7} {rse_* top M7} {stall top M7} {clk top M7} {rst_n top M7} {scan_* top M7}
+  {wb_* bottom M7} {op_* bottom M7} {dc_* right M6} {h* right M6}
+}
+
+# Power grid; M8 and M9 carry only power
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_spacing 0.4
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 0.4
+set m9_pitch 21.6
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+# The platform gives M8 and M9 no resistance; values of the extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set layer_adjustment 0.25
+
+proc routing_settings {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+  set_layer_rc -layer M8 -resistance $::m8_resistance -capacitance 0.147
+  set_layer_rc -layer M9 -resistance $::m9_resistance -capacitance 0.147
+}
+
+# Placement and repair
+set place_density 0.50
+# Routability mode diverged here (GPL-0305) with the rows in the spine alone
+set place_options {}
+set setup_target -56.0
+set slvt_limit 0.25
+set slvt_flavour SL
+
+# Scan: eight clk chains each through a top segment ahead of the banks,
+# one hclk chain of the top's own flops
+set flop_master DFFHQNx1_ASAP7_75t_R
+set scan_master SDFHx1_ASAP7_75t_R
+set scan_enable scan_en
+set chain_count 8
+set chain_clock clk
+set fabric_chain 8
+set fabric_clock hclk
+set chain_band 2.16
+set sync_module grf_sync
+set sync_stages 2

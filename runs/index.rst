@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS
+and hold is the worst hold slack at FF, all with 5% OCV and the
+specification's uncertainty, ideal clocks before the clock tree. The
+record of each run is in the file that the last column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - ``bfc669c``
+     - ``grf_bank``
+     - synthesis
+     - +45.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,996
+     - ``r01_first_synthesis.rst``
+   * - 1
+     - ``bfc669c``
+     - ``grf``
+     - synthesis
+     - -2.2
+     - -70.2
+     - not run
+     - not run
+     - not run
+     - 5,341
+     - ``r01_first_synthesis.rst``
