@@ -42,3 +42,36 @@ record of each run is in the file that the last column names.
      - not run
      - 5,341
      - ``r01_first_synthesis.rst``
+   * - 2
+     - ``2695175``
+     - ``grf_bank``
+     - placement
+     - -138.2
+     - -153,284
+     - +13.6
+     - not run
+     - not run
+     - 5,683 (cells)
+     - ``r02_bank_placement.rst``
+   * - 3
+     - ``7203319``
+     - ``grf_bank``
+     - placement
+     - -94.7
+     - -64,993
+     - +13.0
+     - not run
+     - not run
+     - 5,457 (cells)
+     - ``r02_bank_placement.rst``
+   * - 4
+     - ``7203319``
+     - ``grf_bank``
+     - placement
+     - -65.1
+     - -21,324
+     - +6.1
+     - 346,817
+     - not run
+     - 5,442 (cells)
+     - ``r02_bank_placement.rst``
