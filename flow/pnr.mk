@@ -106,8 +106,12 @@ define pnr_check
 	  $(PNR_ROOT)/scripts/check_floorplan.tcl
 endef
 
-check-floorplan-%: $(PNR_BUILD)/%/3_place.odb
-	$(call pnr_check,$*)
+# Phony targets take no pattern rule, so each level has its own
+check-floorplan-grf_bank: $(PNR_BUILD)/grf_bank/3_place.odb
+	$(call pnr_check,grf_bank)
+
+check-floorplan-grf: $(PNR_BUILD)/grf/3_place.odb
+	$(call pnr_check,grf)
 
 # CI: the bank placed in full. The place stage itself fails on an unconstrained
 # endpoint, an SDC name that matches nothing, a macro off its plan or an open

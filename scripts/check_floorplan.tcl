@@ -213,7 +213,7 @@ if {$level eq "grf_bank"} {
   set bands {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $top_routing_layer && [$box dx] == [$die dx]} {
+    if {[[$box getTechLayer] getName] eq $top_routing_layer && [$box getDX] == [$die dx]} {
       lappend bands [list [$box yMin] [$box yMax]]
     }
   }
@@ -288,14 +288,18 @@ if {$high_pins + $high_wires > 0} {
 }
 
 # Scan: every flop but the synchronisers swapped, every scan flop on a chain
+# (repair may have resized either kind, so they are told apart by the scan input)
 set plain {}
 set scan {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $flop_master} {
-    lappend plain [$inst getName]
-  } elseif {$master eq $scan_master} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[$inst findITerm SI] ne "NULL"} {
     lappend scan [$inst getName]
+  } else {
+    lappend plain [$inst getName]
   }
 }
 if {$level eq "grf"} {
