@@ -22,5 +22,10 @@ bench:
 ci:
 	bash scripts/ci.sh
 
+# Routing, GDS and the views are not built yet, so these fail plainly
+handoff signoff:
+	@echo "$@: the flow ends at placement; routing, GDS and the hand-off views are not built yet"
+	@exit 1
+
 clean:
 	rm -rf $(BUILD)/*

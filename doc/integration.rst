@@ -8,7 +8,9 @@ budgets are in the implementation plan.
 Views
 -----
 
-``make handoff`` builds the views of both levels under ``build/handoff/``.
+``make handoff`` is to build the views of both levels under
+``build/handoff/``. The flow ends at placement so far, so the target fails
+and none of the views below exists yet.
 
 .. list-table::
    :header-rows: 1
