@@ -12,7 +12,6 @@ set bank_dir [env_or PNR_BANK_DIR [file dirname $build_dir]/grf_bank]
 set reports_dir $build_dir/reports
 set netlist [env_or PNR_NETLIST $build_dir/1_synth.v]
 set sdc [env_or PNR_SDC $root/constraints/${design}_flow.sdc]
-set views_sdc [env_or PNR_VIEWS_SDC $root/constraints/${design}_views.sdc]
 set dont_use_file [env_or PNR_DONT_USE $root/build/lib/dont_use.txt]
 set rtl_files [glob -nocomplain $root/rtl/*.sv]
 file mkdir $reports_dir
@@ -148,6 +147,7 @@ set clock_layers M4-M7
 set top_routing_layer M7
 set layer_adjustment 0.25
 
+# M8 and M9 take M7's capacitance, since no signal runs there
 proc routing_settings {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment

@@ -8,7 +8,7 @@ read_db $build_dir/2_floorplan.odb
 read_constraints $sdc
 routing_settings
 
-# Swap the flops for scan flops
+# Swap the flops for scan flops; the bank holds no synchroniser
 set sync_flops {}
 scan_swap $flop_master $scan_master $scan_enable
 global_connect

@@ -340,8 +340,40 @@ proc worst_setup {} {
   return $worst
 }
 
+# Root of a clock net through buffers and inverters: an input port or the
+# output pin of a clock gate
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [[[$driver getInst] getMaster] isSequential]} {
+      return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # Take the clock pins of macros off their net, so that the tree builder does
-# not give them a macro tree of their own
+# not give them a macro tree of their own; returns each pin with its root
 proc detach_clock_pins {master_pattern pin} {
   set detached {}
   foreach inst [macro_insts $master_pattern] {
@@ -349,35 +381,37 @@ proc detach_clock_pins {master_pattern pin} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "[$inst getName] has no connected $pin"
     }
-    lappend detached $iterm
+    lappend detached $iterm [clock_root [$iterm getNet]]
     $iterm disconnect
   }
   return $detached
 }
 
-# Hang each detached clock pin on the leaf net of the nearest register
+# Hang each detached clock pin on the leaf net of the nearest register of the
+# same root, so that no pin moves behind a clock gate
 proc hang_on_register_tree {detached scan_master} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $scan_master} {
-      lappend registers $inst
+      dict lappend registers [clock_root [[$inst findITerm CLK] getNet]] $inst
     }
   }
-  foreach iterm $detached {
-    set x [[[$iterm getInst] getBBox] xCenter]
-    set y [[[$iterm getInst] getBBox] yCenter]
+  foreach {iterm root} $detached {
+    if {$root eq "" || ![dict exists $registers $root]} {
+      error "no register on the clock root '$root' of [[$iterm getInst] getName]"
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 1e30
-    foreach register $registers {
+    foreach register [dict get $registers $root] {
       lassign [$register getLocation] rx ry
       set distance [expr {abs($rx - $x) + abs($ry - $y)}]
       if {$distance < $best_distance} {
         set best $register
         set best_distance $distance
       }
-    }
-    if {$best eq ""} {
-      error "no register to clock [[$iterm getInst] getName] from"
     }
     $iterm connect [[$best findITerm CLK] getNet]
   }
