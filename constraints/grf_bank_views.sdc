@@ -4,7 +4,6 @@
 set grf_mode views
 source [file dirname [info script]]/grf_bank_clocks.sdc
 
-# Scan shift is off in functional operation
-set_case_analysis 0 [get_ports scan_en]
-
+# Leave scan_en free, so that the views carry its arcs and the top can time
+# the enable; the top's sign-off modes hold it at its own port.
 source [file dirname [info script]]/grf_bank_io.sdc

@@ -58,10 +58,18 @@ if {$grf_mode eq "shift"} {
     set_input_delay {*}$core -min 0 $predicates
 
     # Scan enable reaches registers of both clocks
-    set_input_delay {*}$core -max 500 [get_ports scan_en]
-    set_input_delay {*}$core -min 0 [get_ports scan_en]
-    set_input_delay {*}$fabric -max 1000 -add_delay [get_ports scan_en]
-    set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+    if {$grf_mode eq "flow"} {
+        # Scan enable changes only between modes, with the clocks stopped,
+        # so placement times it from the clk edge alone. Launched from hclk
+        # it would also fall under the 1 ns crossing bound into the banks.
+        set_input_delay {*}$core -max 0 [get_ports scan_en]
+        set_input_delay {*}$core -min 0 [get_ports scan_en]
+    } else {
+        set_input_delay {*}$core -max 500 [get_ports scan_en]
+        set_input_delay {*}$core -min 0 [get_ports scan_en]
+        set_input_delay {*}$fabric -max 1000 -add_delay [get_ports scan_en]
+        set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+    }
 
     # Operands, stall, RSE ready, scan
     set_output_delay {*}$core -max 555 $core_outputs
