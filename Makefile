@@ -13,6 +13,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include model/Makefile.inc
 include flow/checks.mk
+include flow/scan.mk
 
 # RTL bench and mutants through the sign-off command, both levels
 bench:

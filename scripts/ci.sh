@@ -38,6 +38,7 @@ step netlist_cells_grf_bank python3 scripts/cell_report.py build/grf_bank/1_synt
 step netlist_cells_grf python3 scripts/cell_report.py build/grf/1_synth.v
 step place_grf_bank make -s ci-place
 step floorplan_grf_bank make -s check-floorplan-grf_bank
+step scan_shift_grf_bank make -s scan-shift-grf_bank
 
 # constraints and taps before routing
 step early_grf_bank signoff run signoff/grf_bank.toml -j $jobs --early build/grf_bank/3_place.odb --out build/ci/early_grf_bank

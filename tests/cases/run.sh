@@ -44,5 +44,16 @@ expect_failure flat_missing_spef '^flat: ERROR missing input' \
     env FLAT_STAGE=place FLAT_CORNER=slow FLAT_TOP_SPEF="$out/none/grf.spef" FLAT_BANK_SPEF="$out/none/grf_bank.spef" \
     FLAT_REPORTS="$out/flat_missing_spef" sta -no_init -exit scripts/flat_timing.tcl
 
+# Scan shift with a chain dropped, two flops swapped and one chain bypassed;
+# the script exits 0 only when it saw all three rejected
+echo "== scan_shift_bad: python3 tests/cases/scan_shift_bad.py"
+if python3 tests/cases/scan_shift_bad.py --build "$root/build" --out "$out/scan_shift" > "$out/scan_shift_bad.log" 2>&1; then
+    rejected=$((rejected + 3))
+    echo "== scan_shift_bad rejected: $(tail -n 1 "$out/scan_shift_bad.log")"
+else
+    accepted=$((accepted + 1))
+    echo "== scan_shift_bad ACCEPTED a bad case, log in $out/scan_shift_bad.log"
+fi
+
 echo "bad cases: $rejected rejected, $accepted accepted"
 [ $accepted -eq 0 ]
