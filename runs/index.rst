@@ -75,3 +75,14 @@ record of each run is in the file that the last column names.
      - not run
      - 5,442 (cells)
      - ``r02_bank_placement.rst``
+   * - 5
+     - ``8f4172f``
+     - ``grf_bank``
+     - placement
+     - +4.2
+     - 0
+     - +10.7
+     - 12,435
+     - not run
+     - 5,566 (cells)
+     - ``r03_placement_buffering.rst``
