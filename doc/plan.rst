@@ -216,13 +216,19 @@ analysis carries each bank's own power from its sign-off run.
 Cell list and Vt
 ----------------
 
-``scripts/cell_list.tcl`` builds the don't-use list from the installed
+``scripts/cell_list.py`` builds the don't-use list from the installed
 libraries at build time: every cell with a non-integer drive in its name
 (``xp5``, ``x1p5``, ``x5p33`` and so on) in every Vt, except fill and tap
 cells, and every ``AO333``, ``AOI333``, ``OA333`` and ``OAI333`` in every Vt.
 Synthesis, repair, clock tree, hold fixing and ECO all read the list.
 Flops and the clock tree are RVT, logic is LVT, and SLVT is used only on
 critical paths, at most 25% of cells.
+
+Synthesis maps for delay but inserts no fan-out buffers. The flow buffers
+high-fanout nets after global placement, where the loads' positions are
+known. Buffers placed by synthesis split a select's loads without regard to
+place, so that each of them spans the whole bank, and they took half the
+bank's wire length in its first placements.
 
 Timing budgets
 --------------
