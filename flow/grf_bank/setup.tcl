@@ -100,8 +100,9 @@ proc routing_settings {} {
   set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
 }
 
-# Placement and repair
-set place_density 0.60
+# Placement and repair. At a target density of 0.60 the cells crowded towards
+# the pin edge and global routing did not converge.
+set place_density 0.50
 set place_options {-routability_driven}
 set setup_target -56.0
 set slvt_limit 0.25
