@@ -86,3 +86,14 @@ record of each run is in the file that the last column names.
      - not run
      - 5,566 (cells)
      - ``r03_placement_buffering.rst``
+   * - 6
+     - ``4d54897``
+     - ``grf_bank``
+     - placement
+     - -44.9
+     - -4,058
+     - +11.5
+     - 3,085
+     - not run
+     - 5,696 (cells)
+     - ``r03_placement_buffering.rst``

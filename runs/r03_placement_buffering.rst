@@ -72,8 +72,20 @@ empty::
 
 A trial placement at a target density of 0.50 instead of 0.60, from a
 scratch copy of the same commit, cut that overflow to 3,085 but raised the
-demand to 66.0% and ended at -44.9 ps. The committed flow keeps 0.60,
-and the routing stage decides whether the hot spot clears.
+demand to 66.0% and ended at -44.9 ps.
+
+The global route after the clock tree of run 5 had not cleared its
+overflow after 26 rounds of congestion repair (25 minutes), so run 6 takes
+the bank's target density to 0.50 (commit ``4d54897``). The same full global
+route, with 30 rounds of congestion repair on run 6's placement, ended at
+82 overflow (69.6% of the resources, 745,518 um of wire) in 15 minutes on 4
+threads::
+
+    Total          1529384       1064020           69.57%             3 /  2 / 82
+
+Run 6 repeats the trial's figures exactly: SS setup WNS -44.9 ps, TNS
+-4,058 ps, FF hold +11.5 ps, 40,132 cells, 3.7% SLVT, within the -56 ps
+target.
 
 Top
 ---
