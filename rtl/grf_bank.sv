@@ -142,16 +142,32 @@ module grf_bank (
 
   // advance R2 and the R3 index unless held
   logic [PORTS-1:0]      r2_en;
-  logic [PORTS-1:0][4:0] r2_idx;
   logic [PORTS-1:0]      r3_en;
-  logic [PORTS-1:0][4:0] r3_idx;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
       r2_en <= rd_en;
-      r2_idx <= rd_idx;
       r3_en <= r2_en;
-      r3_idx <= r2_idx;
+    end
+  end
+
+  // Each half of the bank keeps its own copy of the R2 and R3 indices, so
+  // that the read decoders and the write-through compares sit in the half
+  // they serve and only the indices cross the middle. The keep attribute
+  // stops synthesis from merging the copies. Half 0 holds bits 31 to 0 and
+  // NaT, half 1 bits 63 to 32, as the pins lie.
+  localparam int HALVES = 2;
+
+  logic [HALVES-1:0][PORTS-1:0][4:0] r2_idx;
+  logic [HALVES-1:0][PORTS-1:0][4:0] r3_idx;
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!hold) begin
+        r2_idx[half] <= rd_idx;
+        r3_idx[half] <= r2_idx[half];
+      end
     end
   end
 
@@ -159,8 +175,9 @@ module grf_bank (
   logic [PORTS-1:0][64:0] r3_word;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_read
-    logic [4:0] merge_idx;
-    logic [64:0] base;
+    logic [HALVES-1:0][4:0] merge_idx;
+    logic [HALVES-1:0][64:0] base;
+    logic [HALVES-1:0][64:0] merged;
     logic absorb;
     logic load;
     logic r3_clk;
@@ -168,12 +185,15 @@ module grf_bank (
 
     // The writes are merged behind the 32:1 mux, so the late fill data
     // from the SRAM passes only the final select.
-    assign merge_idx = hold ? r3_idx[port] : r2_idx[port];
-    assign base = hold ? r3_q : read_row(entry_word, r2_idx[port]);
+    for (genvar half = 0; half < HALVES; half++) begin : g_half
+      assign merge_idx[half] = hold ? r3_idx[half][port] : r2_idx[half][port];
+      assign base[half] = hold ? r3_q : read_row(entry_word, r2_idx[half][port]);
+      assign merged[half] = merge(base[half], merge_idx[half], wr_en, wr_idx, wr_be, wr_word);
+    end
 
     // While hold is high the held read takes the writes to its own index,
     // so it is current when the pipeline moves on.
-    assign absorb = (wr_en[0] && wr_idx[0] == r3_idx[port]) || (wr_en[1] && wr_idx[1] == r3_idx[port]);
+    assign absorb = (wr_en[0] && wr_idx[0] == r3_idx[0][port]) || (wr_en[1] && wr_idx[1] == r3_idx[0][port]);
     assign load = hold ? r3_en[port] && absorb : r2_en[port];
 
     grf_clock_gate u_gate (
@@ -184,7 +204,7 @@ module grf_bank (
     );
 
     always_ff @(posedge r3_clk)
-      r3_q <= merge(base, merge_idx, wr_en, wr_idx, wr_be, wr_word);
+      r3_q <= {merged[0][64], merged[1][63:32], merged[0][31:0]};
 
     assign r3_word[port] = r3_q;
   end
