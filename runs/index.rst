@@ -97,3 +97,14 @@ record of each run is in the file that the last column names.
      - not run
      - 5,696 (cells)
      - ``r03_placement_buffering.rst``
+   * - 7
+     - ``416c5f3``
+     - ``grf_bank``
+     - placement
+     - -0.7
+     - -1.7
+     - +10.6
+     - 1,164
+     - not run
+     - 5,721 (cells)
+     - ``r04_bank_halves.rst``
