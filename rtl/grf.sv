@@ -81,18 +81,52 @@ module grf #(
 
   assign stall_next = !rst_n || reset || router_held_next || rse_busy_next || dbg_busy_next;
 
+  // The stall register is copied for the port, each bank's hold pin, each
+  // byte group of the operands, the issue stage and the other spine logic,
+  // so that no copy has to cross the die. The keep attribute stops
+  // synthesis from merging the copies.
+  logic [3:0] bank_hold;
+  logic [8:0] group_stall;
+  logic       issue_stall;
+  logic       spine_stall;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     stall <= stall_next;
   end
 
-  assign advance = !stall;
-  assign accept = !stall && rst_n;
+  for (genvar b = 0; b < 4; b++) begin : g_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_hold[b] <= stall_next;
+    end
+  end
+
+  for (genvar k = 0; k < 9; k++) begin : g_group_stall
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_stall[k] <= stall_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    issue_stall <= stall_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    spine_stall <= stall_next;
+  end
+
+  assign advance = !issue_stall;
+  assign accept = !spine_stall && rst_n;
 
   // read issue
   logic [3:0][11:0]   bank_rd_en;
   logic [11:0][4:0]   bank_rd_idx;
   logic [11:0]        r3_valid;
-  logic [11:0][6:0]   r3_num;
+  logic [11:0][6:0]   r2_num;
 
   grf_issue u_issue (
     .clk         (clk),
@@ -104,11 +138,10 @@ module grf #(
     .bank_rd_en  (bank_rd_en),
     .bank_rd_idx (bank_rd_idx),
     .r3_valid    (r3_valid),
-    .r3_num      (r3_num)
+    .r2_num      (r2_num)
   );
 
   // write-back and router
-  logic [7:0]                        in_take;
   logic [WB_STAGES-1:0][7:0]         wbq_valid;
   logic [WB_STAGES-1:0][7:0][6:0]    wbq_num;
   logic [WB_STAGES-1:0][7:0][7:0]    wbq_be;
@@ -120,6 +153,7 @@ module grf #(
   logic [3:0][1:0][63:0]             router_wr_data;
   logic [3:0][1:0]                   router_wr_nat;
   logic                              wb_pending;
+  logic                              wb_pending_next;
   logic                              wb_clear_after;
 
   grf_router #(
@@ -134,7 +168,6 @@ module grf #(
     .wb_be        (wb_be),
     .wb_data      (wb_data),
     .wb_nat       (wb_nat),
-    .in_take      (in_take),
     .wbq_valid    (wbq_valid),
     .wbq_num      (wbq_num),
     .wbq_be       (wbq_be),
@@ -147,6 +180,7 @@ module grf #(
     .bank_wr_nat  (router_wr_nat),
     .held_next    (router_held_next),
     .pending      (wb_pending),
+    .pending_next (wb_pending_next),
     .clear_after  (wb_clear_after)
   );
 
@@ -285,13 +319,14 @@ module grf #(
     .ack_rdata      (dbg_ack_rdata),
     .ack_nat        (dbg_ack_nat),
     .closed         (dbg_closed),
-    .stall          (stall),
+    .stall          (spine_stall),
     .rse_accept     (rse_accept),
     .rse_cmd_busy   (rse_cmd_busy),
     .rse_idle       (rse_idle),
     .busy           (dbg_busy),
     .busy_next      (dbg_busy_next),
     .wb_pending     (wb_pending),
+    .wb_pending_next (wb_pending_next),
     .wb_clear_after (wb_clear_after),
     .own_rd         (dbg_own_rd),
     .own_idx        (dbg_own_idx),
@@ -356,7 +391,7 @@ module grf #(
     .scan_en     (scan_en),
     .scan_in     (chain[0]),
     .scan_out    (chain[1]),
-    .hold        (stall),
+    .hold        (bank_hold[0]),
     .rd_en       (bank_rd_en[0]),
     .rd_idx      (bank_rd_idx),
     .rd_data     (bank_rd_data[0]),
@@ -384,7 +419,7 @@ module grf #(
     .scan_en     (scan_en),
     .scan_in     (chain[1]),
     .scan_out    (chain[2]),
-    .hold        (stall),
+    .hold        (bank_hold[1]),
     .rd_en       (bank_rd_en[1]),
     .rd_idx      (bank_rd_idx),
     .rd_data     (bank_rd_data[1]),
@@ -412,7 +447,7 @@ module grf #(
     .scan_en     (scan_en),
     .scan_in     (chain[2]),
     .scan_out    (chain[3]),
-    .hold        (stall),
+    .hold        (bank_hold[2]),
     .rd_en       (bank_rd_en[2]),
     .rd_idx      (bank_rd_idx),
     .rd_data     (bank_rd_data[2]),
@@ -440,7 +475,7 @@ module grf #(
     .scan_en     (scan_en),
     .scan_in     (chain[3]),
     .scan_out    (chain[4]),
-    .hold        (stall),
+    .hold        (bank_hold[3]),
     .rd_en       (bank_rd_en[3]),
     .rd_idx      (bank_rd_idx),
     .rd_data     (bank_rd_data[3]),
@@ -463,12 +498,10 @@ module grf #(
     .sram_rdata  (sram_rdata[3])
   );
 
-  // R4 captures only when stall is low, and op_valid is low after a cycle
-  // with rst_n low, so the bypass input leg leaves stall and rst_n out and
-  // keeps the 500 ps reset input off its path.
-  logic [7:0] bypass_take;
+  // operand enables by byte group
+  logic [8:0] group_advance;
 
-  assign bypass_take = wb_valid & wb_pred;
+  assign group_advance = ~group_stall;
 
   // operands
   for (genvar i = 0; i < 12; i++) begin : g_operand
@@ -485,10 +518,10 @@ module grf #(
     ) u_operand (
       .clk       (clk),
       .reset     (reset),
-      .advance   (advance),
       .rst_n     (rst_n),
+      .advance   (group_advance),
       .r3_valid  (r3_valid[i]),
-      .r3_num    (r3_num[i]),
+      .r2_num    (r2_num[i]),
       .bank_data (bank_data),
       .bank_nat  (bank_nat),
       .wbq_valid (wbq_valid),
@@ -496,7 +529,8 @@ module grf #(
       .wbq_be    (wbq_be),
       .wbq_data  (wbq_data),
       .wbq_nat   (wbq_nat),
-      .in_take   (bypass_take),
+      .in_valid  (wb_valid),
+      .in_pred   (wb_pred),
       .in_num    (wb_num),
       .in_be     (wb_be),
       .in_data   (wb_data),

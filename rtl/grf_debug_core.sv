@@ -26,6 +26,7 @@ module grf_debug_core (
   output logic                busy,
   output logic                busy_next,
   input  logic                wb_pending,
+  input  logic                wb_pending_next,
   input  logic                wb_clear_after,
 
   // bank owner ports
@@ -101,7 +102,6 @@ module grf_debug_core (
       ack <= 1'b0;
       own_rd <= '0;
       own_out <= '0;
-      write_pending <= '0;
       state_we <= 1'b0;
     end else begin
       busy <= busy_next;
@@ -127,10 +127,7 @@ module grf_debug_core (
                 phase <= PHASE_READ_WAIT;
                 own_rd <= bank_select;
               end
-              KIND_REG_WRITE: begin
-                phase <= PHASE_WRITE;
-                write_pending <= bank_select;
-              end
+              KIND_REG_WRITE: phase <= PHASE_WRITE;
               KIND_STATE_READ: phase <= PHASE_STATE;
               KIND_STATE_WRITE: begin
                 phase <= PHASE_STATE;
@@ -164,7 +161,6 @@ module grf_debug_core (
         PHASE_WRITE: begin
           if (!wb_pending) begin
             phase <= PHASE_IDLE;
-            write_pending <= '0;
             ack <= req_sync;
           end
         end
@@ -177,8 +173,27 @@ module grf_debug_core (
     end
   end
 
-  // write through port 1 once the write-back stages are empty
-  assign wr_en = write_pending & {4{!wb_pending}};
+  // Write through port 1 once the write-back stages are empty. The enable
+  // is registered from the next state of both terms, because it selects
+  // the bank write port, which the bank needs early in the cycle.
+  logic [3:0] write_pending_next;
+
+  always_comb begin
+    write_pending_next = write_pending;
+    if (reset) begin
+      write_pending_next = '0;
+    end else if (phase == PHASE_IDLE && take && req_kind == KIND_REG_WRITE) begin
+      write_pending_next = bank_select;
+    end else if (phase == PHASE_WRITE && !wb_pending) begin
+      write_pending_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pending <= write_pending_next;
+    wr_en <= write_pending_next & {4{!wb_pending_next}};
+  end
+
   assign own_idx = wr_idx;
 
   // select an RSE state value

@@ -13,15 +13,14 @@ module grf_issue (
   output logic [3:0][11:0]   bank_rd_en,
   output logic [11:0][4:0]   bank_rd_idx,
 
-  // read at the R3 stage, for the operand capture
+  // R3 valid bits, and the R2 numbers that the operands copy into R3
   output logic [11:0]        r3_valid,
-  output logic [11:0][6:0]   r3_num
+  output logic [11:0][6:0]   r2_num
 );
 
   logic [11:0]        r1_valid;
   logic [11:0][6:0]   r1_num;
   logic [11:0]        r2_valid;
-  logic [11:0][6:0]   r2_num;
 
   // valid bits of R1 to R3
   always_ff @(posedge clk) begin
@@ -36,12 +35,11 @@ module grf_issue (
     end
   end
 
-  // register numbers of R1 to R3
+  // register numbers of R1 and R2
   always_ff @(posedge clk) begin
     if (advance) begin
       r1_num <= rd_num;
       r2_num <= r1_num;
-      r3_num <= r2_num;
     end
   end
 

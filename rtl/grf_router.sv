@@ -14,9 +14,6 @@ module grf_router #(
   input  logic [7:0][63:0]                  wb_data,
   input  logic [7:0]                        wb_nat,
 
-  // results accepted in this cycle
-  output logic [7:0]                        in_take,
-
   // write-back stages, index 0 is WB1
   output logic [WB_STAGES-1:0][7:0]         wbq_valid,
   output logic [WB_STAGES-1:0][7:0][6:0]    wbq_num,
@@ -34,6 +31,7 @@ module grf_router #(
   // status
   output logic                              held_next,
   output logic                              pending,
+  output logic                              pending_next,
   output logic                              clear_after
 );
 
@@ -71,11 +69,16 @@ module grf_router #(
   endfunction
 
   // accepted results
-  assign in_take = wb_valid & {8{accept}} & wb_pred;
+  logic [7:0] in_present;
+  logic [7:0] in_take;
+
+  assign in_present = wb_valid & wb_pred;
+  assign in_take = in_present & {8{accept}};
 
   // The write order is fixed when a result is accepted. Each entry carries
   // its rank among the accepted results of its bank, so held and staged
-  // writes are found by rank instead of a priority chain.
+  // writes are found by rank instead of a priority chain. The rank leaves
+  // accept out, because a result that is not accepted is never valid.
   logic [7:0][2:0]                  in_rank;
   logic [WB_STAGES-1:0][7:0][2:0]   wbq_rank;
 
@@ -83,7 +86,7 @@ module grf_router #(
     for (int j = 0; j < 8; j++) begin
       in_rank[j] = '0;
       for (int i = 0; i < j; i++) begin
-        in_rank[j] = in_rank[j] + 3'(in_take[i] && wb_num[i][1:0] == wb_num[j][1:0]);
+        in_rank[j] = in_rank[j] + 3'(in_present[i] && wb_num[i][1:0] == wb_num[j][1:0]);
       end
     end
   end
@@ -112,8 +115,11 @@ module grf_router #(
 
   // The last stage empties in this cycle unless it started with more than
   // two entries for a bank. The flag is a copy of the router's stall request,
-  // kept here so that the stage enables come straight from a flop.
+  // kept here so that the stage enables come straight from a flop. Each
+  // byte group of the data, the other fields and the status outputs have
+  // their own copy, which the keep attribute saves from merging.
   logic                last_held;
+  logic [9:0]          held_copy;
   logic                drain;
   logic                feed_held;
   logic                stay_held;
@@ -135,10 +141,11 @@ module grf_router #(
   logic [7:0][63:0]     feed_data;
   logic [7:0]           feed_nat;
   logic [3:0][1:0][7:0] feed_pick;
+  logic                 feed_open;
 
-  // Stall on what the last stage takes when it empties. Note that
-  // clear_after leaves out the results accepted in this cycle, because its
-  // users sample it only in stall cycles.
+  // Stall on what the last stage takes when it empties. The picks leave
+  // accept out and the write enables apply it, so that the late reset input
+  // stays off the wide data selects.
   if (WB_STAGES == 1) begin : g_feed_input
     logic [3:0][7:0] bank_take;
     logic [3:0]      bank_crowded;
@@ -165,14 +172,14 @@ module grf_router #(
         for (int j = 0; j < 8; j++) begin
           logic [7:0] below;
           below = bank_take[b] & 8'((1 << j) - 1);
-          feed_pick[b][0][j] = accept && bank_take[b][j] && below == 8'd0;
-          feed_pick[b][1][j] = accept && bank_take[b][j] && below != 8'd0 && !two_or_more(below);
+          feed_pick[b][0][j] = bank_take[b][j] && below == 8'd0;
+          feed_pick[b][1][j] = bank_take[b][j] && below != 8'd0 && !two_or_more(below);
         end
       end
     end
 
+    assign feed_open = accept;
     assign feed_held = accept && bank_crowded != 4'd0;
-    assign clear_after = drain;
   end else begin : g_feed_stage
     assign feed_num = wbq_num[LAST - 1];
     assign feed_be = wbq_be[LAST - 1];
@@ -197,27 +204,73 @@ module grf_router #(
       end
     end
 
-    assign clear_after = drain && wbq_valid[LAST - 1:0] == '0;
+    assign feed_open = 1'b1;
   end
 
   assign held_next = drain ? feed_held : stay_held;
 
-  assign pending = wbq_valid != '0;
+  // stage valid bits after this cycle
+  logic [WB_STAGES-1:0][7:0] valid_next;
 
-  // stage valid bits
+  always_comb begin
+    valid_next = wbq_valid;
+    if (reset) begin
+      valid_next = '0;
+    end else if (drain) begin
+      valid_next[0] = in_take;
+      for (int s = 1; s < WB_STAGES; s++) begin
+        valid_next[s] = wbq_valid[s - 1];
+      end
+    end else begin
+      valid_next[LAST] = last_left;
+    end
+  end
+
+  // Status flags come from their own flops, because the stage valid bits and
+  // the hold flag fan out over the whole width. Note that clear_after leaves
+  // out the results accepted in this cycle, because its users sample it
+  // only in stall cycles.
+  logic pending_q;
+  logic clear_q;
+
+  assign pending_next = valid_next != '0;
+
+  always_ff @(posedge clk) begin
+    pending_q <= pending_next;
+  end
+
+  if (WB_STAGES == 1) begin : g_clear_input
+    assign clear_q = !held_copy[9];
+  end else begin : g_clear_stage
+    always_ff @(posedge clk) begin
+      clear_q <= reset || (!held_next && valid_next[LAST - 1:0] == '0);
+    end
+  end
+
+  assign pending = pending_q;
+  assign clear_after = clear_q;
+
+  // stage valid bits and the hold flag
+  always_ff @(posedge clk) begin
+    wbq_valid <= valid_next;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
-      wbq_valid <= '0;
       last_held <= 1'b0;
     end else begin
       last_held <= held_next;
-      if (drain) begin
-        wbq_valid[0] <= in_take;
-        for (int s = 1; s < WB_STAGES; s++) begin
-          wbq_valid[s] <= wbq_valid[s - 1];
-        end
+    end
+  end
+
+  for (genvar c = 0; c < 10; c++) begin : g_held
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held_copy[c] <= 1'b0;
       end else begin
-        wbq_valid[LAST] <= last_left;
+        held_copy[c] <= held_next;
       end
     end
   end
@@ -225,16 +278,14 @@ module grf_router #(
   // Load the stages whenever the last one empties. An issue cycle always
   // empties it, and an entry loaded outside one has its valid bit low.
   always_ff @(posedge clk) begin
-    if (drain) begin
+    if (!held_copy[8]) begin
       wbq_num[0] <= wb_num;
       wbq_be[0] <= wb_be;
-      wbq_data[0] <= wb_data;
       wbq_nat[0] <= wb_nat;
       wbq_rank[0] <= in_rank;
       for (int s = 1; s < WB_STAGES; s++) begin
         wbq_num[s] <= wbq_num[s - 1];
         wbq_be[s] <= wbq_be[s - 1];
-        wbq_data[s] <= wbq_data[s - 1];
         wbq_nat[s] <= wbq_nat[s - 1];
         wbq_rank[s] <= wbq_rank[s - 1];
       end
@@ -246,63 +297,77 @@ module grf_router #(
     end
   end
 
-  // The bank write ports come straight from flops that hold the writes of
-  // the next cycle. Inside the bank each write index is compared with every
-  // read index and the hits spread over the full bank width, so a select
-  // from the last stage in the same cycle would arrive too late.
-  logic                      load_feed;
-  logic                      load_left;
-  logic [7:0][6:0]           next_num;
-  logic [7:0][7:0]           next_be;
-  logic [7:0][63:0]          next_data;
-  logic [7:0]                next_nat;
-  logic [3:0][1:0][7:0]      pick;
-  logic [3:0][1:0]           wr_en_next;
-  logic [3:0][1:0][4:0]      wr_idx_next;
-  logic [3:0][1:0][7:0]      wr_be_next;
-  logic [3:0][1:0][63:0]     wr_data_next;
-  logic [3:0][1:0]           wr_nat_next;
-
-  // Gate both picks with reset, because a reset empties the stages.
-  assign load_feed = drain && !reset;
-  assign load_left = last_held && !reset;
-
-  // last stage contents after this cycle
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      next_num[j] = drain ? feed_num[j] : last_num[j];
-      next_be[j] = drain ? feed_be[j] : last_be[j];
-      next_data[j] = drain ? feed_data[j] : last_data[j];
-      next_nat[j] = drain ? feed_nat[j] : last_nat[j];
-    end
-  end
-
-  // pick the entries that will be rank 0 and 1
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int p = 0; p < 2; p++) begin
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (!held_copy[k]) begin
         for (int j = 0; j < 8; j++) begin
-          pick[b][p][j] = (load_feed && feed_pick[b][p][j])
-                       || (load_left && last_valid[j] && last_num[j][1:0] == 2'(b) && last_rank[j] == 3'(p + 2));
+          wbq_data[0][j][8 * k +: 8] <= wb_data[j][8 * k +: 8];
+          for (int s = 1; s < WB_STAGES; s++) begin
+            wbq_data[s][j][8 * k +: 8] <= wbq_data[s - 1][j][8 * k +: 8];
+          end
         end
       end
     end
   end
 
-  // merge the picked entries
+  // The bank write ports come straight from flops that hold the writes of
+  // the next cycle. Inside the bank each write index is compared with every
+  // read index and the hits spread over the full bank width, so a select
+  // from the last stage in the same cycle would arrive too late.
+  logic [3:0][1:0][7:0]      left_pick;
+  logic [3:0][1:0]           wr_en_next;
+
+  // entries of the last stage that will be rank 0 and 1
   always_comb begin
-    wr_idx_next = '0;
-    wr_be_next = '0;
-    wr_data_next = '0;
-    wr_nat_next = '0;
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 2; p++) begin
-        wr_en_next[b][p] = pick[b][p] != 8'd0;
         for (int j = 0; j < 8; j++) begin
-          wr_idx_next[b][p] = wr_idx_next[b][p] | ({5{pick[b][p][j]}} & next_num[j][6:2]);
-          wr_be_next[b][p] = wr_be_next[b][p] | ({8{pick[b][p][j]}} & next_be[j]);
-          wr_data_next[b][p] = wr_data_next[b][p] | ({64{pick[b][p][j]}} & next_data[j]);
-          wr_nat_next[b][p] = wr_nat_next[b][p] | (pick[b][p][j] & next_nat[j]);
+          left_pick[b][p][j] = last_valid[j] && last_num[j][1:0] == 2'(b) && last_rank[j] == 3'(p + 2);
+        end
+      end
+    end
+  end
+
+  // Only the enables see reset and accept. The other fields may load
+  // anything while their enable is low.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        wr_en_next[b][p] = !reset && (drain ? feed_open && feed_pick[b][p] != 8'd0 : left_pick[b][p] != 8'd0);
+      end
+    end
+  end
+
+  // merge the picked entries of both sources, then choose by the hold flag
+  logic [3:0][1:0][4:0]      feed_idx;
+  logic [3:0][1:0][7:0]      feed_be_pick;
+  logic [3:0][1:0][63:0]     feed_data_pick;
+  logic [3:0][1:0]           feed_nat_pick;
+  logic [3:0][1:0][4:0]      left_idx;
+  logic [3:0][1:0][7:0]      left_be;
+  logic [3:0][1:0][63:0]     left_data;
+  logic [3:0][1:0]           left_nat;
+
+  always_comb begin
+    feed_idx = '0;
+    feed_be_pick = '0;
+    feed_data_pick = '0;
+    feed_nat_pick = '0;
+    left_idx = '0;
+    left_be = '0;
+    left_data = '0;
+    left_nat = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j < 8; j++) begin
+          feed_idx[b][p] = feed_idx[b][p] | ({5{feed_pick[b][p][j]}} & feed_num[j][6:2]);
+          feed_be_pick[b][p] = feed_be_pick[b][p] | ({8{feed_pick[b][p][j]}} & feed_be[j]);
+          feed_data_pick[b][p] = feed_data_pick[b][p] | ({64{feed_pick[b][p][j]}} & feed_data[j]);
+          feed_nat_pick[b][p] = feed_nat_pick[b][p] | (feed_pick[b][p][j] & feed_nat[j]);
+          left_idx[b][p] = left_idx[b][p] | ({5{left_pick[b][p][j]}} & last_num[j][6:2]);
+          left_be[b][p] = left_be[b][p] | ({8{left_pick[b][p][j]}} & last_be[j]);
+          left_data[b][p] = left_data[b][p] | ({64{left_pick[b][p][j]}} & last_data[j]);
+          left_nat[b][p] = left_nat[b][p] | (left_pick[b][p][j] & last_nat[j]);
         end
       end
     end
@@ -311,10 +376,16 @@ module grf_router #(
   // bank write registers
   always_ff @(posedge clk) begin
     bank_wr_en <= wr_en_next;
-    bank_wr_idx <= wr_idx_next;
-    bank_wr_be <= wr_be_next;
-    bank_wr_data <= wr_data_next;
-    bank_wr_nat <= wr_nat_next;
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        bank_wr_idx[b][p] <= held_copy[8] ? left_idx[b][p] : feed_idx[b][p];
+        bank_wr_be[b][p] <= held_copy[8] ? left_be[b][p] : feed_be_pick[b][p];
+        bank_wr_nat[b][p] <= held_copy[8] ? left_nat[b][p] : feed_nat_pick[b][p];
+        for (int k = 0; k < 8; k++) begin
+          bank_wr_data[b][p][8 * k +: 8] <= held_copy[k] ? left_data[b][p][8 * k +: 8] : feed_data_pick[b][p][8 * k +: 8];
+        end
+      end
+    end
   end
 
 endmodule

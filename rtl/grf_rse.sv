@@ -200,6 +200,7 @@ module grf_rse (
   logic [6:0]  left_d;
   logic        group_q;
   logic        group_d;
+  logic        group_keep;
   logic        cmd_fill;
   logic        cmd_load;
   logic [6:0]  count_clip;
@@ -231,7 +232,10 @@ module grf_rse (
   assign free_slots = 12'd2048 - ondie_q;
   assign count_req = (cmd_fill && bsp_small && bsp_q[6:0] < count_clip) ? bsp_q[6:0] : count_clip;
   assign accept_move = accept && !cmd_load && rse_cmd_count != 7'd0 && !(cmd_fill && bsp_empty);
-  assign room_new = cmd_fill ? (12'(count_clip) <= ondie_q || all_on_die) : 12'(count_clip) <= free_slots;
+  // The clipped count is below 128, so only the low bits of the slot
+  // counts meet the late count.
+  assign room_new = cmd_fill ? (ondie_q[11:7] != 5'd0 || count_clip <= ondie_q[6:0] || all_on_die)
+                             : (free_slots[11:7] != 5'd0 || count_clip <= free_slots[6:0]);
   assign room_wait = op_fill_q ? ondie_q >= 12'(left_q) : 13'(ondie_q) + 13'(left_q) <= 13'd2048;
   assign start = (accept_move && room_new) || (state_q == CMD_WAIT && link_empty && room_wait);
   assign fill_now = accept ? cmd_fill : op_fill_q;
@@ -263,7 +267,11 @@ module grf_rse (
     endcase
   end
 
-  assign group_d = start || (group_q && !(fire && group_last));
+  // A group that starts without a new command is kept apart, so that the
+  // owner read and the fill enables, which ignore it when a command is
+  // accepted, skip the late command inputs.
+  assign group_keep = (state_q == CMD_WAIT && link_empty && room_wait) || (group_q && !(fire && group_last));
+  assign group_d = (accept_move && room_new) || group_keep;
   assign left_d = accept ? count_req : fire ? left_q - 7'(group_count) : left_q;
 
   always_ff @(posedge clk) begin
@@ -284,14 +292,25 @@ module grf_rse (
   // Place the group of the next cycle. A spill group starts at slot bsp,
   // a fill group at slot bsp - 1. Both placements are made from the state
   // alone, and the late command inputs only choose between them.
-  slot_pos_t       spill_pos;
+  slot_pos_t       spill_fire_pos;
+  slot_pos_t       spill_wait_pos;
+  slot_pos_t       fill_fire_pos;
+  slot_pos_t       fill_wait_pos;
   slot_pos_t       fill_pos;
+  group_place_t    spill_fire_place;
+  group_place_t    spill_wait_place;
+  group_place_t    fill_fire_place;
+  group_place_t    fill_wait_place;
   group_place_t    spill_place;
   group_place_t    fill_place;
   group_place_t    place;
-  logic [3:0][1:0] run_offset;
-  logic [6:0]      next_left;
-  logic [2:0]      next_count;
+  logic [3:0][1:0] fire_offset;
+  logic [3:0][1:0] wait_offset;
+  logic [6:0]      fire_left;
+  logic [2:0]      fire_count;
+  logic [2:0]      wait_count;
+  logic [3:0]      fire_active;
+  logic [3:0]      wait_active;
   logic [3:0]      next_active;
   logic [3:0]      group_active;
   logic [3:0]      own_rd_d;
@@ -300,30 +319,45 @@ module grf_rse (
   logic [3:0][8:0] group_row_q;
   logic [3:0]      own_rd_q;
 
-  assign spill_pos = slot_step(top_pos, fire ? 4'd4 : 4'd0);
-  assign fill_pos = slot_step(top_pos, fire ? -4'd5 : -4'd1);
-  assign spill_place = place_group(spill_pos, 1'b0);
-  assign fill_place = place_group(fill_pos, 1'b1);
-  assign run_offset = op_fill_q ? fill_place.offset : spill_place.offset;
+  // Both placements are made for a group that fires and for one that
+  // waits, and fire only chooses between them, because it comes from the
+  // write-back status and fans out widely.
+  assign spill_fire_pos = slot_step(top_pos, 4'd4);
+  assign spill_wait_pos = slot_step(top_pos, 4'd0);
+  assign fill_fire_pos = slot_step(top_pos, -4'd5);
+  assign fill_wait_pos = slot_step(top_pos, -4'd1);
+  assign spill_fire_place = place_group(spill_fire_pos, 1'b0);
+  assign spill_wait_place = place_group(spill_wait_pos, 1'b0);
+  assign fill_fire_place = place_group(fill_fire_pos, 1'b1);
+  assign fill_wait_place = place_group(fill_wait_pos, 1'b1);
+  assign fill_pos = fire ? fill_fire_pos : fill_wait_pos;
+  assign spill_place = fire ? spill_fire_place : spill_wait_place;
+  assign fill_place = fire ? fill_fire_place : fill_wait_place;
   assign place = fill_now ? fill_place : spill_place;
 
-  // find the active banks
-  assign next_left = fire ? left_q - 7'd4 : left_q;
-  assign next_count = (next_left > 7'd4) ? 3'd4 : next_left[2:0];
+  // find the active banks, again for both cases
+  assign fire_offset = op_fill_q ? fill_fire_place.offset : spill_fire_place.offset;
+  assign wait_offset = op_fill_q ? fill_wait_place.offset : spill_wait_place.offset;
+  assign fire_left = left_q - 7'd4;
+  assign fire_count = (fire_left > 7'd4) ? 3'd4 : fire_left[2:0];
+  assign wait_count = (left_q > 7'd4) ? 3'd4 : left_q[2:0];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      next_active[b] = 3'(run_offset[b]) < next_count;
+      fire_active[b] = 3'(fire_offset[b]) < fire_count;
+      wait_active[b] = 3'(wait_offset[b]) < wait_count;
       group_active[b] = group_q && 3'(group_offset_q[b]) < group_count;
     end
   end
+
+  assign next_active = fire ? fire_active : wait_active;
 
   // The first owner read of a spill takes all four banks, because its
   // count arrives late. A read of a bank outside the group is not used.
   always_comb begin
     if (accept)
       own_rd_d = (rse_cmd_op == 2'd0) ? 4'hf : 4'h0;
-    else if (group_d && !op_fill_q)
+    else if (group_keep && !op_fill_q)
       own_rd_d = next_active;
     else
       own_rd_d = 4'h0;
@@ -449,7 +483,7 @@ module grf_rse (
   end
 
   assign select_vec = {nat_rdata[select_macro_q], nat_rdata[!select_macro_q][20:17]};
-  assign fill_low_word = word_prev(fill_pos.word);
+  assign fill_low_word = fire ? word_prev(fill_fire_pos.word) : word_prev(fill_wait_pos.word);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -971,7 +1005,7 @@ module grf_rse (
       sram_refill_d[refill_lo[1:0]] = 1'b1;
     end else if (accept && cmd_fill) begin
       sram_ce_d = 4'hf;
-    end else if (group_d && op_fill_q && !accept) begin
+    end else if (group_keep && op_fill_q && !accept) begin
       sram_ce_d = next_active;
     end else if (issue_slot) begin
       sram_ce_d[walk_lo[1:0]] = 1'b1;

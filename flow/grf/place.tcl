@@ -19,6 +19,13 @@ if {[llength $sync_instances] == 0 || $sync_count != $sync_stages * [llength $sy
 foreach name [dict keys $sync_flops] {
   [[ord::get_db_block] findInst $name] setDoNotTouch 1
 }
+
+# Fix the nets into the stages as well. Design repair stops with an error
+# when a slow net ends at a fixed flop, and these nets are bounded by the
+# crossing's maximum delay alone.
+foreach name [dict keys $sync_flops] {
+  [[[[ord::get_db_block] findInst $name] findITerm D] getNet] setDoNotTouch 1
+}
 scan_swap $flop_master $scan_master $scan_enable
 global_connect
 
@@ -59,6 +66,60 @@ lappend chain_list $fabric_chain $fabric_clock $in_port $out_port
 write_chain_list $build_dir/scan_chains.txt $chain_list
 puts "scan: $chain_count $chain_clock segments of [llength [lindex $segments 0]] to\
   [llength [lindex $segments end]] flops, [llength $fabric_flops] $fabric_clock flops"
+estimate_parasitics -placement
+
+# Split the loads of a net into groups of neighbours along the spine, each
+# behind its own buffer at the group's centre
+proc split_loads {net master size prefix} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set name ${prefix}_$count
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set out [odb::dbNet_create $block $name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach load $group {
+      set sink [lindex $load 2]
+      $sink disconnect
+      $sink connect $out
+    }
+    incr count
+  }
+  return $count
+}
+
+# Build the scan enable tree in two levels. The swap hangs every scan flop
+# on the one port net, and design repair turns such a net into long chains
+# of buffers that miss the cycle.
+set enable_net [port_net $scan_enable]
+set leaves [split_loads $enable_net $scan_tree_master $scan_leaf_loads scan_en_leaf]
+set branches [split_loads $enable_net $scan_tree_master $scan_branch_loads scan_en_branch]
+puts "scan: $scan_enable tree of $branches branches and $leaves leaves"
+global_connect
 estimate_parasitics -placement
 
 # Constraints, macros and supplies at global placement

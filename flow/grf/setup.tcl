@@ -175,3 +175,6 @@ set fabric_clock hclk
 set chain_band 2.16
 set sync_module grf_sync
 set sync_stages 2
+set scan_tree_master BUFx4_ASAP7_75t_R
+set scan_leaf_loads 24
+set scan_branch_loads 12
