@@ -47,15 +47,16 @@ Units
    * - ``grf_issue``
      - top
      - R1 of the twelve read ports, bank enables and indices, and the
-       spine's copy of the read number through R2 and R3
+       spine's copy of the read number through R2
    * - ``grf_router``
      - top
      - Write-back register WB1 (and WB2), the two-per-bank write select,
        and the held-write count that sets ``stall``
    * - ``grf_operand``
      - top
-     - One per read port: bank select, bypass from the write-back stages
-       and the result inputs, and R4
+     - One per read port: two copies of the R3 read number (one per half
+       word), bank select, bypass from the write-back stages and the result
+       inputs, and R4
    * - ``grf_rse``
      - top
      - Spill, fill, eviction and refill, NaT words in two
@@ -70,7 +71,8 @@ Units
    * - ``grf_bank``
      - bank
      - 32 x 65 storage flops with a clock gate per entry and byte, R2 and
-       R3 of twelve read ports with write-through, the owner read register,
+       R3 of twelve read ports with write-through (the indices once for
+       each half of the width), the owner read register,
        and two ``fakeram_256x64`` macros of the spill store
    * - ``grf_clock_gate``, ``grf_sync``, ``grf_sram_256x64``,
        ``grf_sram_64x21``
@@ -246,3 +248,13 @@ needs the early ports: the first bank placement missed by 138 ps with the
 write ports arriving at half the cycle.
 Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty,
 must be within about 5% of the period (56 ps) before routing starts.
+
+No late signal should cross the die ahead of its last gates. The stall
+register is copied for the ``stall`` port, each bank's ``hold`` pin, each
+operand byte group, the issue stage and the rest of the spine, and the
+router's drain flag for each byte group, so that every copy is placed near
+its loads. Each operand compares the result numbers against a copy of its
+R3 number in each half of the word. The router's write-port selects leave
+out ``accept`` and reset, which only the write enables take, so a data
+register may load a value whose enable is low. The synthesis keeps these
+copies apart by a keep attribute on their registers.
