@@ -5,12 +5,13 @@ export TMPDIR := /tmp
 BUILD := build
 LEVELS := grf_bank grf
 
-.PHONY: all ci bench signoff handoff model clean
+.PHONY: all ci bench signoff handoff handoff-grf_bank handoff-grf model clean
 
 all: handoff
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include model/Makefile.inc
 include flow/checks.mk
 include flow/scan.mk
@@ -23,9 +24,26 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Routing, GDS and the views are not built yet, so these fail plainly
-handoff signoff:
-	@echo "$@: the flow ends at placement; routing, GDS and the hand-off views are not built yet"
+# Every level to GDS, the sign-off command and the own checks (outside CI)
+signoff:
+	bash scripts/signoff.sh
+
+# Hand-off views of each level
+HANDOFF := $(BUILD)/handoff
+
+handoff: handoff-grf_bank handoff-grf
+
+handoff-grf_bank: gds-grf_bank abstract-grf_bank
+	@mkdir -p $(HANDOFF)/grf_bank
+	cp $(BUILD)/grf_bank/6_final.gds $(BUILD)/grf_bank/6_final.v $(BUILD)/grf_bank/6_final_SS.spef \
+	  $(BUILD)/grf_bank/6_final_FF.spef $(BUILD)/grf_bank/grf_bank.lef $(BUILD)/grf_bank/grf_bank_SS.lib \
+	  $(BUILD)/grf_bank/grf_bank_FF.lib $(BUILD)/grf_bank/grf_bank_TT.lib \
+	  constraints/grf_bank_*.sdc $(HANDOFF)/grf_bank/
+	@echo "handoff: $(HANDOFF)/grf_bank"
+
+# The top's flow ends at placement, so it has no views to hand off
+handoff-grf:
+	@echo "handoff-grf: the top flow ends at placement; no GDS, netlist or SPEF of grf yet"
 	@exit 1
 
 clean:

@@ -56,6 +56,10 @@ PNR_SETTINGS_grf = $(PNR_NETLIST_grf) $(PNR_SDC_grf) $(PNR_DONT_USE)
 
 pnr-force:
 
+# The netlists come from synthesis, which keeps them while its inputs hold
+$(PNR_BUILD)/grf_bank/1_synth.v: synth-grf_bank
+$(PNR_BUILD)/grf/1_synth.v: synth-grf
+
 # Bank
 $(PNR_BUILD)/grf_bank/.2_floorplan.sha: $(PNR_NETLIST_grf_bank) $(PNR_SDC_FILES_grf_bank) $(PNR_DONT_USE) \
     $(PNR_LIB) $(PNR_ROOT)/flow/grf_bank/setup.tcl $(PNR_ROOT)/flow/grf_bank/floorplan.tcl pnr-force

@@ -20,7 +20,7 @@ sdc = ["constraints/grf_shift.sdc"]
 name = "grf_bank"
 lef = "build/grf_bank/grf_bank.lef"
 gds = "build/grf_bank/6_final.gds"
-lib = { slow = "build/grf_bank/grf_bank_slow.lib", fast = "build/grf_bank/grf_bank_fast.lib", typical = "build/grf_bank/grf_bank_typical.lib" }
+lib = { slow = "build/grf_bank/grf_bank_SS.lib", fast = "build/grf_bank/grf_bank_FF.lib", typical = "build/grf_bank/grf_bank_TT.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,123 @@
+# Bank routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+read_kit $corners
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+routing_settings
+
+# The top's buses need the reserved M6 bands, which the floorplan obstructs
+set block [ord::get_db_block]
+set bands 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $top_routing_layer} {
+    incr bands
+  }
+}
+if {$bands != $band_count} {
+  error "found $bands $top_routing_layer bands, expected $band_count"
+}
+
+# Overflow of the last global route, from its congestion table
+proc global_overflow {log} {
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> overflow]} {
+      return $overflow
+    }
+  }
+  error "no congestion table in the global route log"
+}
+
+# Global route
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+  -congestion_report_file $reports_dir/5_route_congestion_markers.rpt
+set overflow [global_overflow [utl::teeStringEnd]]
+progress route "global route, overflow $overflow"
+if {$overflow > 0} {
+  error "detailed routing needs a global route without overflow ($overflow now)"
+}
+
+# The SDC's budgets count from the registers' mean clock arrival, so it is
+# read again on the global route's parasitics
+estimate_parasitics -global_routing
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  lassign [corner_slacks $corner] setup tns hold
+  progress route [format "%s at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $corner $setup $tns $hold]
+}
+
+# Repair slew and capacitance, then timing, on the global route's parasitics.
+# Each round legalizes the new cells; the repaired placement is then routed
+# afresh below, since the incremental global route stopped with GRT-0229
+# (an edge usage of 65535) after repair on this bank.
+proc reroute_changes {} {
+  global_connect
+  detailed_placement
+}
+
+set cells_before [llength [$block getInsts]]
+apply_dont_use
+repair_design
+reroute_changes
+progress route "design repair"
+set worst_hold 1e30
+foreach corner $corners {
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack -scene $corner -min])}]
+}
+if {[worst_setup] < 0 || $worst_hold < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+  apply_dont_use $slvt_flavour
+  repair_timing -hold -hold_margin 10 -max_utilization 90
+  reroute_changes
+}
+set repaired [expr {[llength [$block getInsts]] - $cells_before}]
+progress route "repair on global route parasitics added $repaired cells"
+
+# The incremental route prints no congestion table, so the overflow is taken
+# from a fresh global route of the repaired placement
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+  -congestion_report_file $reports_dir/5_route_congestion_markers.rpt
+set overflow [global_overflow [utl::teeStringEnd]]
+progress route "global route after repair, overflow $overflow"
+if {$overflow > 0} {
+  error "detailed routing needs a global route without overflow ($overflow after repair)"
+}
+estimate_parasitics -global_routing
+
+# Antennas. The kit's LEFs state no antenna rules and no diode cell, so this
+# finds nothing to repair and warns of the missing diode (GRT-0246).
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+set worst [report_stage_timing 5_route_global]
+
+# Detailed route on the pinned thread count
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+progress route "detailed route, $violations violations"
+
+# Antennas, router markers and the wire length
+check_antennas -report_file $reports_dir/5_route_antennas.rpt
+set antennas [ant::antenna_violation_count]
+report_wire_length -summary -global_route -detailed_route > $reports_dir/5_route_wire_length.rpt
+report_stage_timing 5_route
+report_placement_summary 5_route
+set lines [list "5_route global route overflow $overflow" "5_route router violations $violations" \
+  "5_route antenna violations $antennas"]
+set file [open $reports_dir/5_route_summary.rpt a]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+if {$violations > 0 || $antennas > 0} {
+  write_db $build_dir/5_route_failed.odb
+  error "$violations router violations and $antennas antenna violations remain, see $build_dir/5_route_failed.odb"
+}
+save_stage 5_route

@@ -1,0 +1,77 @@
+# Clock tree, routing and GDS
+
+PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PNR_KLAYOUT ?= klayout
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_LYT_grf_bank := $(PNR_BUILD)/grf_bank/klayout.lyt
+PNR_LEFS_grf_bank := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PNR_PLATFORM)/lef/fakeram_256x64.lef
+PNR_GDS_grf_bank := $(foreach flavour,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# The platform ships no layout of the spill-store SRAM, so its cell stays empty
+PNR_GDS_EMPTY_grf_bank := fakeram_256x64
+
+.PHONY: cts-grf_bank route-grf_bank final-grf_bank gds-grf_bank
+
+cts-grf_bank: $(PNR_BUILD)/grf_bank/4_cts.odb
+route-grf_bank: $(PNR_BUILD)/grf_bank/5_route.odb
+final-grf_bank: $(PNR_BUILD)/grf_bank/6_final.odb
+gds-grf_bank: $(PNR_BUILD)/grf_bank/6_final.gds
+
+PNR_STAGE_INPUTS_grf_bank = $(PNR_SDC_FILES_grf_bank) $(PNR_DONT_USE) $(PNR_LIB) \
+  $(PNR_ROOT)/flow/grf_bank/setup.tcl pnr-force
+
+# Clock tree
+$(PNR_BUILD)/grf_bank/.4_cts.sha: $(PNR_BUILD)/grf_bank/3_place.odb $(PNR_ROOT)/flow/grf_bank/clock.tcl \
+    $(PNR_STAGE_INPUTS_grf_bank)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
+
+$(PNR_BUILD)/grf_bank/4_cts.odb: $(PNR_BUILD)/grf_bank/.4_cts.sha
+	$(call pnr_run,grf_bank,clock,4_cts)
+
+# Global and detailed routing
+$(PNR_BUILD)/grf_bank/.5_route.sha: $(PNR_BUILD)/grf_bank/4_cts.odb $(PNR_ROOT)/flow/grf_bank/route.tcl \
+    $(PNR_STAGE_INPUTS_grf_bank)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
+
+$(PNR_BUILD)/grf_bank/5_route.odb: $(PNR_BUILD)/grf_bank/.5_route.sha
+	$(call pnr_run,grf_bank,route,5_route)
+
+# Fill, extraction and final timing
+$(PNR_BUILD)/grf_bank/.6_final.sha: $(PNR_BUILD)/grf_bank/5_route.odb $(PNR_ROOT)/flow/grf_bank/finish.tcl \
+    $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf_bank)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
+
+$(PNR_BUILD)/grf_bank/6_final.odb: $(PNR_BUILD)/grf_bank/.6_final.sha
+	$(call pnr_run,grf_bank,finish,6_final)
+
+$(addprefix $(PNR_BUILD)/grf_bank/,6_final.def 6_final.v 6_final_SS.spef 6_final_FF.spef \
+    reports/6_final_vias.rpt): $(PNR_BUILD)/grf_bank/6_final.odb ;
+
+# GDS: the DEF merged with the cells' layouts by the platform's own KLayout
+# technology, in a copy whose LEF paths count from the DEF's folder. The GDS
+# is kept only when it holds every via cut of the database.
+$(PNR_BUILD)/grf_bank/.6_final_gds.sha: $(PNR_BUILD)/grf_bank/6_final.def \
+    $(PNR_BUILD)/grf_bank/reports/6_final_vias.rpt $(PNR_GDS_grf_bank) $(PNR_LEFS_grf_bank) \
+    $(PNR_PLATFORM)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+    $(FLOW_HOME)/util/generate_klayout_tech.py $(PNR_ROOT)/flow/lib/gds_vias.py pnr-force
+	$(call pnr_stamp,$(PNR_GDS_EMPTY_grf_bank))
+
+$(PNR_BUILD)/grf_bank/6_final.gds: $(PNR_BUILD)/grf_bank/.6_final_gds.sha
+	@mkdir -p $(PNR_BUILD)/grf_bank/logs
+	@echo "pnr: grf_bank 6_final.gds, log in $(PNR_BUILD)/grf_bank/logs/6_gds.log"
+	@rm -f $@ $(PNR_BUILD)/grf_bank/6_final.partial.gds
+	@cd $(PNR_BUILD)/grf_bank && { \
+	  $(PNR_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(PNR_LYT_grf_bank) --lef-files $(PNR_LEFS_grf_bank) --reference-dir $(PNR_BUILD)/grf_bank && \
+	  GDS_ALLOW_EMPTY='$(PNR_GDS_EMPTY_grf_bank)' $(PNR_KLAYOUT) -zz -rd design_name=grf_bank \
+	    -rd in_def=6_final.def -rd in_files="$(PNR_GDS_grf_bank)" -rd seal_file= \
+	    -rd out_file=$(PNR_BUILD)/grf_bank/6_final.partial.gds -rd tech_file=$(PNR_LYT_grf_bank) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py && \
+	  $(PNR_PYTHON) $(PNR_ROOT)/flow/lib/gds_vias.py --gds $(PNR_BUILD)/grf_bank/6_final.partial.gds --lyt $(PNR_LYT_grf_bank) \
+	    --expected reports/6_final_vias.rpt --top grf_bank; \
+	} > logs/6_gds.log 2>&1 || { tail -30 logs/6_gds.log; echo "pnr: grf_bank 6_final.gds failed"; exit 1; }
+	@grep -E '^gds_vias:|ERROR|WARNING' $(PNR_BUILD)/grf_bank/logs/6_gds.log || true
+	@mv $(PNR_BUILD)/grf_bank/6_final.partial.gds $@
+	@echo "pnr: $@, $$(du -h $@ | cut -f1)"
