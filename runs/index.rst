@@ -108,3 +108,14 @@ record of each run is in the file that the last column names.
      - not run
      - 5,721 (cells)
      - ``r04_bank_halves.rst``
+   * - 8
+     - ``3c41922``
+     - ``grf``
+     - placement
+     - -143.6
+     - -95,752
+     - -5.5
+     - 194,079
+     - not run
+     - 8,696 (cells)
+     - ``r05_top_placement.rst``
