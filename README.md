@@ -11,47 +11,55 @@ a yield-restricted cell list, as two signed-off levels: the bank partition
 
 ![The bank partition after placement](runs/grf_bank_place.png)
 
-*`grf_bank` after placement (run 4 of the run table): the two spill-store
+*`grf_bank` after placement (run 7 of the run table): the two spill-store
 SRAMs in the far corners, pins on the bottom edge that faces the spine,
-reserved M6 bands hatched on the left.*
+reserved M6 bands hatched.*
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst),
 the protocol models in [doc/models.rst](doc/models.rst), and notes for chip
 integration in [doc/integration.rst](doc/integration.rst). Runs are recorded
-under [runs/](runs/).
+under [runs/](runs/), with the run table in [runs/index.rst](runs/index.rst).
 
 ## Status
 
-The figures below come from commit `c948326` and its runs, except where a
-row names another commit. The design is **not signed off**: no level has
-been routed, and `make signoff` has not been run.
+The figures below come from commit `3c41922` (RTL) and the runs the table
+names. The design is **not signed off**: no level has a GDS, and
+`make signoff` has not passed. The RTL is not frozen.
 
 Closed:
 
-- The specification of the ports (issue cycles, the ordering rule, router
-  stall, RSE and backing store, cache link, debug map, both resets), the
-  plan, the review table and the integration notes.
-- The RTL of both levels at full size, the testbench and reference model,
-  and the two Murphi models.
-- The bench passes through `signoff` at both levels, with coverage and
-  mutants (`--only lock,design,bench,coverage,mutants`: SIGNOFF PARTIAL,
-  every group run passing).
+- The specification of the ports, the plan, the review table and the
+  integration notes; the RTL of both levels at full size; the testbench,
+  reference model and the two Murphi models.
+- The bench passes through `signoff` at both levels with mutants
+  (`--only lock,design,bench,mutants`).
 - The yield cell list, synthesis of both levels with no banned cell, the
-  constraints of both modes at both levels, and the placement flow of the
-  bank.
+  constraints of both modes at both levels.
+- The bank meets the placement target: -0.7 ps at SS against -56 ps, with
+  FF hold +10.6 ps (run 7), and -0.3 ps after its clock tree with FF hold
+  +6.0 ps. Its global route after the clock tree and repair has no
+  overflow.
+- The bank's eight scan chains shift end to end in simulation
+  (`make scan-shift-grf_bank`, on the placed netlist).
 
 Open, each with its row in `signoff/pending`:
 
-- The bank's placed timing misses the -56 ps target by 9 ps, and its
-  placement-stage global route asks for 109% of the routing resources of
-  M2 to M6 (runs record r02). The bank is not routable as placed.
-- The top's placement stops on unconstrained endpoints, so there is no
-  placed timing at the top and no flat timing on placed databases.
-- The file synthesizes to 190,837 cells against about 123,000 planned.
-- Clock trees, routing, GDS, the hand-off views, scan shift simulation and
-  the full sign-off have not been run.
+- The top misses the placement target: -143.6 ps at SS and -5.5 ps of
+  hold at FF (run 8). The result bypass's select is serialized by the
+  mapper after the late match (runs record r05). Its placement-stage
+  global route overflows by 194,079, mostly on M7.
+- Flat timing at placement ran and fails: the same -143.6 ps and -5.5 ps,
+  184 drivers without parasitics, and 11,700 endpoints behind clock gates
+  untimed in shift mode.
+- The bank's detailed routing had not converged when this was written
+  (6,501 router violations after six rounds, from 56,117).
+- Clock trees, routing and GDS of the top; GDS, abstract from the routed
+  bank and the full sign-off of the bank; the top's scan shift simulation;
+  coverage in CI at RTL freeze.
+- The file synthesizes to 4 x 31,409 + 55,177 = 180,813 cells against about
+  123,000 planned.
 
 Own checks and what they stand in for:
 
@@ -59,28 +67,33 @@ Own checks and what they stand in for:
   RTL in Icarus, since Icarus 13 cannot parse the RTL's variable indices
   into packed arrays. Yosys turns each `if` into a select, which is more
   pessimistic about X than the RTL.
-- One mutant survives at each level. Both change only what the
-  specification leaves free: the cycle in which the RSE starts a background
-  transfer after a command, and `op_data` of a port while its `op_valid` is
-  low.
+- The scan shift simulation runs in Icarus 13 with the platform's cell
+  models, with zero delay, so it checks the chains' order and polarity and
+  not their timing.
+- One mutant survives at each level. At the bank, `load` of a read port
+  stuck at 1 only reloads R3 with its own value. At the top,
+  `state_d[2]` of the RSE stuck at 0 may raise `rse_cmd_ready` one cycle
+  early, and needs a directed test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| Reads per cycle | 12 | 12.00 | bench `test=workload`, `6fc03c4` |
-| Writes per cycle | 8 | 8.00 | bench `test=workload`, `6fc03c4` |
-| Read latency | at most 4 cycles | 4 | bench `test=workload`, `6fc03c4` |
-| 96-register spill | at most 24 cycles | 24 | bench `test=workload`, `6fc03c4` |
-| Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, runs record r01 |
-| SLVT share | at most 25% | 0% synthesized, 5.2% in the placed bank | runs records r01, r02 |
-| Core clock | 1.111 ns at SS | bank -65.1 ps after placement; top not placed | runs record r02 |
-| Bank outline | 2:1 at 46% | 164.2 x 82.1 um core at 44.8% | runs record r02 |
-| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; global route overflows | runs record r02 |
-| Top floorplan | two rows of banks around the spine | floorplan built, placement stops | `signoff/pending` |
-| Cells | about 123,000 in all | 4 x 36,198 + 46,045 = 190,837 synthesized at `bfc669c` | runs record r01 |
+| Reads per cycle | 12 | 12 | bench `test=workload` |
+| Writes per cycle | 8 | 8 | bench `test=workload` |
+| Read latency | at most 4 cycles | 4 | bench `test=workload` |
+| 96-register spill | at most 24 cycles | 24 | bench `test=workload` |
+| Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `3c41922` |
+| SLVT share | at most 25% | bank 1.8%, top 11.8% after placement | runs 7 and 8 |
+| Core clock, bank | 1.111 ns at SS | -0.7 ps after placement, -0.3 ps after the clock tree | run 7, runs record r04 |
+| Core clock, top | 1.111 ns at SS | -143.6 ps after placement | run 8, runs record r05 |
+| Hold at FF | met | bank +6.0 ps after the clock tree; top -5.5 ps after placement | runs 7 and 8 |
+| Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 7 |
+| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; global route without overflow; detailed route not converged | runs record r04 |
+| Top floorplan | two rows of banks around the spine | placed, global route overflows on M7 | run 8 |
+| Cells | about 123,000 in all | 4 x 31,409 + 55,177 = 180,813 synthesized | `416c5f3`, `3c41922` |
 | Static IR drop | 1% bank, 2% top | not run | |
-| Fabric clock, scan shift | 400 MHz, 100 MHz | constrained, not timed after placement | |
+| Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
 
 ## Using the repository
 
@@ -93,12 +106,16 @@ installs.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | The test command: lock, design, bench and mutants at both levels, synthesis, the bank flow through placement, early constraint checks, the floorplan check and the four-state check |
+| `.ci/run` | The test command: lock, design, bench and mutants at both levels, synthesis, the bank flow through placement, the floorplan check, the bank's scan shift, early constraint checks and the four-state check |
 | `make bench` | The testbench on the RTL at both levels, through `signoff` |
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement |
+| `make cts-grf_bank route-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, extraction and GDS |
+| `make scan-shift-grf_bank` | Shift through the bank's chains in simulation |
+| `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` by default) |
+| `make signoff` | Every level to GDS, the sign-off command and the own checks (outside CI; fails at the top today) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` (the top has none yet) |
 | `make model` | The Murphi models (outside CI) |
-| `make flat-timing` | Timing across the hierarchy |
 
 `build/` is where every stage writes. A stage is redone when the content of
 its inputs changes. Keep `build/` outside the checkout if you like, as a link
