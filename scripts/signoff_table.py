@@ -62,10 +62,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the sign-off table from report.json files")
     parser.add_argument("reports", nargs="+", help="report.json of each signoff run")
     parser.add_argument("--out", required=True, help="CSV file to write")
+    parser.add_argument("--commit", help="commit the runs were made from (default: this checkout's HEAD)")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    commit = commit_of(root)
+    commit = args.commit or commit_of(root)
     rows = []
     for path in args.reports:
         rows.extend(rows_of(path, commit))
