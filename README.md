@@ -34,7 +34,10 @@ Closed:
   integration notes; the RTL of both levels at full size; the testbench,
   reference model and the two Murphi models.
 - The bench passes through `signoff` at both levels with mutants
-  (`--only lock,design,bench,mutants`).
+  (`--only lock,design,bench,mutants`), and reaches 99.8% of lines and
+  98.7% of branches at the top and 100% of both in the bank
+  (`--only coverage`, commit `eb465f9`). [runs/signoff.csv](runs/signoff.csv)
+  lists each check of these runs.
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
 - The bank meets the placement target: -0.7 ps at SS against -56 ps, with
