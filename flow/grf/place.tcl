@@ -97,7 +97,7 @@ proc split_loads {net master size prefix} {
     }
     set name ${prefix}_$count
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
