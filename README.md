@@ -53,11 +53,15 @@ Open, each with its row in `signoff/pending`:
   hold at FF (run 8). The result bypass's select is serialized by the
   mapper after the late match (runs record r05). Its placement-stage
   global route overflows by 194,079, mostly on M7.
-- Flat timing at placement ran and fails: the same -143.6 ps and -5.5 ps,
-  184 drivers without parasitics, and 11,700 endpoints behind clock gates
-  untimed in shift mode.
+- Flat timing at placement (`make flat-timing`, commit `f76a66a`) ran and
+  fails: the same -143.6 ps at SS and -5.5 ps of hold at FF as the top
+  alone, and in shift mode 11,700 endpoints behind clock gates stay
+  untimed, because OpenSTA passes no edge through a clock gate whose test
+  enable is held at 1.
 - The bank's detailed routing had not converged when this was written
-  (6,501 router violations after six rounds, from 56,117).
+  (2,295 router violations after twelve rounds, from 56,117), and its
+  second global route reads -453.4 ps at SS on a few detoured nets, left
+  to an ECO on the routed database (runs record r04).
 - Clock trees, routing and GDS of the top; GDS, abstract from the routed
   bank and the full sign-off of the bank; the top's scan shift simulation;
   coverage in CI at RTL freeze.
