@@ -67,3 +67,23 @@ The placement-stage global route overflows, mostly on M7 (107,583 of
     Total          4454664       2088404           46.88%            25 / 20 / 194079
 
 Not run at the top: clock tree, routing, GDS, sign-off.
+
+Flat timing at placement
+------------------------
+
+``make flat-timing`` (stage ``place``) reads both levels' placed netlists
+with their placement estimates as SPEF, the bank's through each of the four
+instances, and times them flat in OpenSTA. On commit ``f76a66a`` (run 8's
+placement repeated, with the ``scan_en`` leaf nets renamed so that the SPEF
+reads without warnings)::
+
+    FLAT func slow setup_wns=-143.6 hold_wns=41.7 setup_tns=-129389.4 hold_tns=0.0 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+    FLAT func fast setup_wns=113.0 hold_wns=-5.5 setup_tns=0.0 hold_tns=-91.4 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+    FLAT shift slow setup_wns=483.6 hold_wns=41.7 setup_tns=0.0 hold_tns=0.0 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+    FLAT shift fast setup_wns=686.3 hold_wns=-5.5 setup_tns=0.0 hold_tns=-91.4 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+
+The worst paths are the top's own, so no path through a bank is worse flat
+than in the top's run with the bank's views. In shift mode the script
+fails on 11,700 endpoints that stay untimed behind the clock gates, whose
+test enable shift holds at 1: OpenSTA passes no clock edge through such a
+gate. Those registers are not timed by this script in shift mode.
