@@ -82,8 +82,13 @@ reads without warnings)::
     FLAT shift slow setup_wns=483.6 hold_wns=41.7 setup_tns=0.0 hold_tns=0.0 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
     FLAT shift fast setup_wns=686.3 hold_wns=-5.5 setup_tns=0.0 hold_tns=-91.4 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
 
-The worst paths are the top's own, so no path through a bank is worse flat
-than in the top's run with the bank's views. In shift mode the script
+The worst path is the top's own result bypass. The script also reports
+each class of path: from the top into a bank the worst is -75.2 ps
+(``dbg_wr_en[2]_reg`` to ``u_bank2/entry_word[887]_reg``, the debug
+write's enable into the bank's write decode), from a bank to the top +56.7
+ps, and inside a bank +216.1 ps between its own registers. The larger flat
+TNS (-129,389 ps against the top's -95,752 ps) comes from such paths into
+the banks, which the bank's views time more kindly. In shift mode the script
 fails on 11,700 endpoints that stay untimed behind the clock gates, whose
 test enable shift holds at 1: OpenSTA passes no clock edge through such a
 gate. Those registers are not timed by this script in shift mode.
