@@ -88,7 +88,7 @@ each class of path: from the top into a bank the worst is -75.2 ps
 write's enable into the bank's write decode), from a bank to the top +56.7
 ps, and inside a bank +216.1 ps between its own registers. The larger flat
 TNS (-129,389 ps against the top's -95,752 ps) comes from such paths into
-the banks, which the bank's views time more kindly. In shift mode the script
+the banks, which the top's own run times against the bank's views instead. In shift mode the script
 fails on 11,700 endpoints that stay untimed behind the clock gates, whose
 test enable shift holds at 1: OpenSTA passes no clock edge through such a
 gate. Those registers are not timed by this script in shift mode.
