@@ -89,7 +89,12 @@ Detailed routing
 
 The router's markers after each round of run 7, on 8 threads::
 
-    56117 32940 35416 14070 9540 7643 6501 5694 4893 4279 2999
+    56117 32940 35416 14070 9540 7643 6501 5694 4893 4279 2999 2628 2295
+
+The run was a scratch copy of the route stage started with a two-hour time
+limit, which stopped it during the thirteenth round (2,233 markers at 70%
+of that round), so no routed database of run 7 exists. About 12% of the
+markers went per round at the end, so the router was converging, slowly.
 
 After five rounds, 7,643 markers lay mostly between y = 20 and 34 um
 (1,935 between 26 and 28 um), where the cells are densest and the second

@@ -58,8 +58,9 @@ Open, each with its row in `signoff/pending`:
   alone, and in shift mode 11,700 endpoints behind clock gates stay
   untimed, because OpenSTA passes no edge through a clock gate whose test
   enable is held at 1.
-- The bank's detailed routing had not converged when this was written
-  (2,295 router violations after twelve rounds, from 56,117), and its
+- The bank's detailed routing was stopped by its run's time limit in the
+  thirteenth round (2,295 router violations after twelve, from 56,117), so
+  no routed bank exists yet, and its
   second global route reads -453.4 ps at SS on a few detoured nets, left
   to an ECO on the routed database (runs record r04).
 - Clock trees, routing and GDS of the top; GDS, abstract from the routed
