@@ -57,7 +57,7 @@ foreach corner $corners {
 # Each round legalizes the new cells; the repaired placement is then routed
 # afresh below, since the incremental global route stopped with GRT-0229
 # (an edge usage of 65535) after repair on this bank.
-proc reroute_changes {} {
+proc legalize_repairs {} {
   global_connect
   detailed_placement
 }
@@ -65,7 +65,7 @@ proc reroute_changes {} {
 set cells_before [llength [$block getInsts]]
 apply_dont_use
 repair_design
-reroute_changes
+legalize_repairs
 progress route "design repair"
 set worst_hold 1e30
 foreach corner $corners {
@@ -75,13 +75,12 @@ if {[worst_setup] < 0 || $worst_hold < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
   apply_dont_use $slvt_flavour
   repair_timing -hold -hold_margin 10 -max_utilization 90
-  reroute_changes
+  legalize_repairs
 }
 set repaired [expr {[llength [$block getInsts]] - $cells_before}]
 progress route "repair on global route parasitics added $repaired cells"
 
-# The incremental route prints no congestion table, so the overflow is taken
-# from a fresh global route of the repaired placement
+# Route the repaired placement afresh and take its overflow
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $reports_dir/5_route_congestion_markers.rpt
