@@ -20,7 +20,11 @@ PNR_SDC_FILES_grf := $(sort $(PNR_SDC_grf) \
 
 PNR_BANK_VIEWS := $(PNR_BUILD)/grf_bank/grf_bank.lef \
                   $(PNR_BUILD)/grf_bank/grf_bank_SS.lib \
-                  $(PNR_BUILD)/grf_bank/grf_bank_FF.lib
+                  $(PNR_BUILD)/grf_bank/grf_bank_FF.lib \
+                  $(PNR_BUILD)/grf_bank/grf_bank_TT.lib
+
+# The top takes the routed bank's views
+PNR_ABSTRACT_STAGE ?= 6_final
 
 .PHONY: floorplan-grf_bank place-grf_bank abstract-grf_bank floorplan-grf place-grf \
         check-floorplan-grf_bank check-floorplan-grf ci-place pnr-force
@@ -76,16 +80,16 @@ $(PNR_BUILD)/grf_bank/.3_place.sha: $(PNR_BUILD)/grf_bank/2_floorplan.odb $(PNR_
 $(PNR_BUILD)/grf_bank/3_place.odb: $(PNR_BUILD)/grf_bank/.3_place.sha
 	$(call pnr_run,grf_bank,place,3_place)
 
-$(PNR_BUILD)/grf_bank/.abstract.sha: $(PNR_BUILD)/grf_bank/3_place.odb $(PNR_SDC_FILES_grf_bank) \
+$(PNR_BUILD)/grf_bank/.abstract.sha: $(PNR_BUILD)/grf_bank/$(PNR_ABSTRACT_STAGE).odb $(PNR_SDC_FILES_grf_bank) \
     $(PNR_LIB) $(PNR_ROOT)/flow/grf_bank/setup.tcl $(PNR_ROOT)/flow/grf_bank/abstract.tcl pnr-force
-	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
+	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank) $(PNR_ABSTRACT_STAGE))
 
 # One session for each corner's view
 $(PNR_BUILD)/grf_bank/grf_bank_%.lib: $(PNR_BUILD)/grf_bank/.abstract.sha
-	$(call pnr_run,grf_bank,abstract,abstract_$*,PNR_VIEW=$*)
+	$(call pnr_run,grf_bank,abstract,abstract_$*,PNR_VIEW=$* PNR_ABSTRACT_STAGE=$(PNR_ABSTRACT_STAGE))
 
 $(PNR_BUILD)/grf_bank/grf_bank.lef: $(PNR_BUILD)/grf_bank/.abstract.sha
-	$(call pnr_run,grf_bank,abstract,abstract_lef,PNR_VIEW=lef)
+	$(call pnr_run,grf_bank,abstract,abstract_lef,PNR_VIEW=lef PNR_ABSTRACT_STAGE=$(PNR_ABSTRACT_STAGE))
 
 # Top
 $(PNR_BUILD)/grf/.2_floorplan.sha: $(PNR_NETLIST_grf) $(PNR_SDC_FILES_grf) $(PNR_DONT_USE) $(PNR_BANK_VIEWS) \
