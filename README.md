@@ -117,7 +117,7 @@ installs.
 | `.ci/run` | The test command: lock, design, bench and mutants at both levels, synthesis, the bank flow through placement, the floorplan check, the bank's scan shift, early constraint checks and the four-state check |
 | `make bench` | The testbench on the RTL at both levels, through `signoff` |
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
-| `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement |
+| `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views, or the placed bank's with `PNR_ABSTRACT_STAGE=3_place` |
 | `make cts-grf_bank route-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, extraction and GDS |
 | `make scan-shift-grf_bank` | Shift through the bank's chains in simulation |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` by default) |
