@@ -92,3 +92,16 @@ the banks, which the top's own run times against the bank's views instead. In sh
 fails on 11,700 endpoints that stay untimed behind the clock gates, whose
 test enable shift holds at 1: OpenSTA passes no clock edge through such a
 gate. Those registers are not timed by this script in shift mode.
+
+A later revision of the script (commit after ``f76a66a``) holds the scan
+enable at the scan flops' SE pins in shift instead of at its port, so the
+clock gates see a free test pin and pass the clock, and it drops the scan
+enable's own paths into those test pins, since the enable does not change
+while the chains shift. All registers are then timed in shift, and the
+1,204 clock-gate test pins are the only untimed endpoints, which the
+script accepts in shift alone::
+
+    FLAT shift slow setup_wns=483.6 hold_wns=41.7 setup_tns=0.0 hold_tns=0.0 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+
+The fast corner in shift was run before that last step and showed the
+same -5.5 ps of hold as in ``func``.

@@ -53,11 +53,11 @@ Open, each with its row in `signoff/pending`:
   hold at FF (run 8). The result bypass's select is serialized by the
   mapper after the late match (runs record r05). Its placement-stage
   global route overflows by 194,079, mostly on M7.
-- Flat timing at placement (`make flat-timing`, commit `f76a66a`) ran and
-  fails: the same -143.6 ps at SS and -5.5 ps of hold at FF as the top
-  alone, and in shift mode 11,700 endpoints behind clock gates stay
-  untimed, because OpenSTA passes no edge through a clock gate whose test
-  enable is held at 1.
+- Flat timing at placement (`make flat-timing`) ran and fails on the
+  top's own misses: -143.6 ps at SS and -5.5 ps of hold at FF in `func`
+  (commit `f76a66a`). In `shift` it meets setup (+483.6 ps at SS) and
+  misses the same hold at FF; the clock gates' test pins are its only
+  untimed endpoints (runs record r05).
 - The bank's detailed routing was stopped by its run's time limit in the
   thirteenth round (2,295 router violations after twelve, from 56,117), so
   no routed bank exists yet, and its
