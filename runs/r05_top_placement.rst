@@ -93,7 +93,7 @@ fails on 11,700 endpoints that stay untimed behind the clock gates, whose
 test enable shift holds at 1: OpenSTA passes no clock edge through such a
 gate. Those registers are not timed by this script in shift mode.
 
-A later revision of the script (commit after ``f76a66a``) holds the scan
+The script of commit ``bb525bb`` holds the scan
 enable at the scan flops' SE pins in shift instead of at its port, so the
 clock gates see a free test pin and pass the clock, and it drops the scan
 enable's own paths into those test pins, since the enable does not change
