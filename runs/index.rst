@@ -119,3 +119,14 @@ record of each run is in the file that the last column names.
      - not run
      - 8,696 (cells)
      - ``r05_top_placement.rst``
+   * - 9
+     - ``039bfb1``
+     - ``grf_bank``
+     - route (10 rounds), final
+     - -496.1
+     - -49,875
+     - -2.6
+     - 0
+     - 4,279
+     - 6,219 (cells)
+     - ``r06_bank_first_layout.rst``

@@ -58,14 +58,19 @@ Open, each with its row in `signoff/pending`:
   (commit `f76a66a`). In `shift` it meets setup (+483.6 ps at SS) and
   misses the same hold at FF; the clock gates' test pins are its only
   untimed endpoints (runs record r05).
-- The bank's detailed routing was stopped by its run's time limit in the
-  thirteenth round (2,295 router violations after twelve, from 56,117), so
-  no routed bank exists yet, and its
-  second global route reads -453.4 ps at SS on a few detoured nets, left
-  to an ECO on the routed database (runs record r04).
-- Clock trees, routing and GDS of the top; GDS, abstract from the routed
-  bank and the full sign-off of the bank; the top's scan shift simulation;
-  coverage in CI at RTL freeze.
+- The bank has no clean route. Its router converges slowly (2,295 markers
+  after twelve rounds, from 56,117) in a dense band between y = 20 and
+  34 um, and the global route after repair detours a few nets behind weak
+  gates (runs record r04). A first layout with the router stopped after
+  ten rounds, its GDS and the sign-off's layout, timing and electrical
+  groups show every miss: 4,279 router markers, the DRC spacing and 283
+  LVS shorts they cause, -497 ps of setup at SS, 3,572 slews over
+  0.32 ns; lock, placement, size, structure, grid, macros, crossings,
+  parasitics, corners, clocks and the constraint checks pass (runs record
+  r06, commit `039bfb1`).
+- Clock trees, routing and GDS of the top; a clean routed bank, its views
+  from the final database, power, IR drop and gate-level simulation of the
+  bank; the top's scan shift simulation; coverage in CI at RTL freeze.
 - The file synthesizes to 4 x 31,409 + 55,177 = 180,813 cells against about
   123,000 planned.
 
@@ -97,7 +102,8 @@ Own checks and what they stand in for:
 | Core clock, top | 1.111 ns at SS | -143.6 ps after placement | run 8, runs record r05 |
 | Hold at FF | met | bank +6.0 ps after the clock tree; top -5.5 ps after placement | runs 7 and 8 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 7 |
-| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; global route without overflow; detailed route not converged | runs record r04 |
+| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; global route without overflow; 4,279 router markers after ten rounds | runs records r04, r06 |
+| Bank sign-off | SIGNOFF PASS | FAIL on routing, drc, lvs, slack, electrical of the first layout | runs record r06, [runs/signoff.csv](runs/signoff.csv) |
 | Top floorplan | two rows of banks around the spine | placed, global route overflows on M7 | run 8 |
 | Cells | about 123,000 in all | 4 x 31,409 + 55,177 = 180,813 synthesized | `416c5f3`, `3c41922` |
 | Static IR drop | 1% bank, 2% top | not run | |
