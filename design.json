@@ -5,6 +5,7 @@
     "rtl/grf_sync.sv",
     "rtl/grf_sram_256x64.sv",
     "rtl/grf_sram_64x21.sv",
+    "rtl/grf_select.sv",
     "rtl/grf_bank.sv",
     "rtl/grf_issue.sv",
     "rtl/grf_router.sv",

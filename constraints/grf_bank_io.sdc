@@ -79,9 +79,17 @@ if {$grf_mode eq "shift"} {
     set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $spill_outputs
     set_output_delay {*}$core -min 0 $spill_outputs
 
-    # Scan: chains run from bank to bank through the top, 40% each way.
-    set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $scan_inputs
+    # Scan: chains run from bank to bank through the top, 40% each way. The
+    # scan enable changes only between modes, with the clock stopped, so
+    # placement times it from the clk edge alone: at 40% its func-period path
+    # into the clock gates' test pins, which no sign-off mode has, drove repair.
+    set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports scan_in*]
     set_input_delay {*}$core -min 0 $scan_inputs
+    if {$grf_mode eq "flow"} {
+        set_input_delay {*}$core -max 0 [get_ports scan_en]
+    } else {
+        set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports scan_en]
+    }
     set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $scan_outputs
     set_output_delay {*}$core -min 0 $scan_outputs
 }

@@ -2,6 +2,7 @@
   "top": "grf_bank",
   "files": [
     "rtl/grf_clock_gate.sv",
+    "rtl/grf_select.sv",
     "rtl/grf_sram_256x64.sv",
     "rtl/grf_bank.sv"
   ],

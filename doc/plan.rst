@@ -79,6 +79,11 @@ Units
      - both
      - Wrappers of the clock gate cell, the two-stage synchroniser and the
        SRAM macros
+   * - ``grf_select``
+     - bank
+     - A late two-way select built of the kit's AO22 cells, by which
+       ``hold`` picks the held or the fresh word and write hits of each
+       read port after the compares
 
 Pipeline
 --------

@@ -41,33 +41,36 @@ module grf_bank (
   localparam int ENTRIES = 32;
   localparam int PORTS = 12;
 
-  // merge one cycle's writes into a word, port 1 over port 0
-  function automatic logic [64:0] merge(
-    input logic [64:0]      base,
+  // which of one cycle's writes hit an index
+  function automatic logic [1:0] write_hits(
     input logic [4:0]       idx,
     input logic [1:0]       en,
-    input logic [1:0][4:0]  write_idx,
+    input logic [1:0][4:0]  write_idx
+  );
+    for (int p = 0; p < 2; p++)
+      write_hits[p] = en[p] && write_idx[p] == idx;
+  endfunction
+
+  // merge the writes that hit into a word, port 1 over port 0
+  function automatic logic [64:0] merge(
+    input logic [64:0]      base,
+    input logic [1:0]       hit,
     input logic [1:0][7:0]  be,
     input logic [1:0][64:0] word
   );
-    logic hit0;
-    logic hit1;
-
-    hit0 = en[0] && write_idx[0] == idx;
-    hit1 = en[1] && write_idx[1] == idx;
     merge = base;
 
     for (int b = 0; b < 8; b++) begin
-      if (hit1 && be[1][b])
+      if (hit[1] && be[1][b])
         merge[8*b +: 8] = word[1][8*b +: 8];
-      else if (hit0 && be[0][b])
+      else if (hit[0] && be[0][b])
         merge[8*b +: 8] = word[0][8*b +: 8];
     end
 
     // NaT is written even with no byte enable
-    if (hit1)
+    if (hit[1])
       merge[64] = word[1][64];
-    else if (hit0)
+    else if (hit[0])
       merge[64] = word[0][64];
   endfunction
 
@@ -175,8 +178,9 @@ module grf_bank (
   logic [PORTS-1:0][64:0] r3_word;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_read
-    logic [HALVES-1:0][4:0] merge_idx;
+    logic [HALVES-1:0][1:0] hit;
     logic [HALVES-1:0][64:0] base;
+    logic [HALVES-1:0][64:0] fresh;
     logic [HALVES-1:0][64:0] merged;
     logic absorb;
     logic load;
@@ -184,16 +188,33 @@ module grf_bank (
     logic [64:0] r3_q;
 
     // The writes are merged behind the 32:1 mux, so the late fill data
-    // from the SRAM passes only the final select.
+    // from the SRAM passes only the final select. Hold comes late from the
+    // top, so it picks the base word and the write hits of the held or the
+    // fresh index in cells of the kit (grf_select) after the compares, where
+    // synthesis cannot pull it back to the head of the path into R3.
     for (genvar half = 0; half < HALVES; half++) begin : g_half
-      assign merge_idx[half] = hold ? r3_idx[half][port] : r2_idx[half][port];
-      assign base[half] = hold ? r3_q : read_row(entry_word, r2_idx[half][port]);
-      assign merged[half] = merge(base[half], merge_idx[half], wr_en, wr_idx, wr_be, wr_word);
+      assign fresh[half] = read_row(entry_word, r2_idx[half][port]);
+
+      grf_select #(.WIDTH(2)) u_hit (
+        .sel        (hold),
+        .when_set   (write_hits(r3_idx[half][port], wr_en, wr_idx)),
+        .when_clear (write_hits(r2_idx[half][port], wr_en, wr_idx)),
+        .out        (hit[half])
+      );
+
+      grf_select #(.WIDTH(65)) u_base (
+        .sel        (hold),
+        .when_set   (r3_q),
+        .when_clear (fresh[half]),
+        .out        (base[half])
+      );
+
+      assign merged[half] = merge(base[half], hit[half], wr_be, wr_word);
     end
 
     // While hold is high the held read takes the writes to its own index,
     // so it is current when the pipeline moves on.
-    assign absorb = (wr_en[0] && wr_idx[0] == r3_idx[0][port]) || (wr_en[1] && wr_idx[1] == r3_idx[0][port]);
+    assign absorb = |write_hits(r3_idx[0][port], wr_en, wr_idx);
     assign load = hold ? r3_en[port] && absorb : r2_en[port];
 
     grf_clock_gate u_gate (
@@ -221,7 +242,7 @@ module grf_bank (
   );
 
   always_ff @(posedge sd_clk)
-    sd_word <= merge(read_row(entry_word, own_idx), own_idx, wr_en, wr_idx, wr_be, wr_word);
+    sd_word <= merge(read_row(entry_word, own_idx), write_hits(own_idx, wr_en, wr_idx), wr_be, wr_word);
 
   assign own_nat = sd_word[64];
 

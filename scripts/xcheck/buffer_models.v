@@ -1,4 +1,4 @@
-// Buffer cell models for simulation
+// Models of the kit cells that the RTL places by hand, for simulation
 
 module BUFx2_ASAP7_75t_L (
   output Y,
@@ -15,5 +15,17 @@ module BUFx4f_ASAP7_75t_L (
 );
 
   assign Y = A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_L (
+  output Y,
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
