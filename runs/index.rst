@@ -185,3 +185,14 @@ record of each run is in the file that the last column names.
      - 0 router markers; sign-off routing, DRC and LVS pass
      - 6,560 (cells)
      - ``r07_bank_clean_route.rst``
+   * - 13
+     - ``fae5185``
+     - ``grf_bank``
+     - placement
+     - +0.3
+     - 0
+     - +9.8
+     - 29
+     - not run
+     - 5,635 (cells)
+     - ``r09_bank_late_hold.rst``

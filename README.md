@@ -25,11 +25,14 @@ under [runs/](runs/), with the run table in [runs/index.rst](runs/index.rst).
 ## Status
 
 The figures below come from commit `ff1ed92` for the bank's layout (run
-11) and `d1abcd0` for the top (run 12), and from the runs that the table
-names. The design is **not signed off**: the bank's final layout passes
-most of the sign-off but misses setup by 68 ps and two slew limits, and
-the top has no routing or GDS. `make signoff` does not pass. The RTL is not
-frozen.
+11), `fae5185` for the bank's latest placement (run 13), `d1abcd0` for the
+top (run 12), and from the runs that the table names. The design is **not
+signed off**: the bank's final layout of run 11 passes most of the sign-off
+but misses setup by 68 ps and two slew limits, and the top has no routing
+or GDS. The bank's RTL changed after run 11 (commit `fae5185`, runs record
+r09) to take the `hold` input out of that setup miss; the new RTL is placed
+(run 13) but not yet routed or signed off. `make signoff` does not pass.
+The RTL is not frozen.
 
 Closed:
 
@@ -44,7 +47,8 @@ Closed:
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
 - The bank meets the placement target: -0.1 ps at SS against -56 ps, with
-  FF hold +10.2 ps (run 10), and -3.8 ps after its clock tree.
+  FF hold +10.2 ps (run 10), and -3.8 ps after its clock tree. On the
+  current RTL it places at +0.3 ps with FF hold +9.8 ps (run 13).
 - The bank routes clean: its detailed router ends with no marker, in eight
   or nine rounds (runs record r07). A clean route needed the repair
   buffers spread by a second global placement and one free site beside
@@ -65,11 +69,17 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- The bank misses setup by 68.2 ps at SS in 52 endpoints, all on the
-  `hold` input's fan-out into the read registers, and two pins exceed the
-  0.32 ns slew (0.347 ns). Its verdict is FAIL only because the pending
-  rows of routing, DRC and LVS were still listed during that run; they are
-  removed (runs record r07).
+- The bank's final layout of run 11 misses setup by 68.2 ps at SS in 52
+  endpoints, all on the `hold` input's fan-out into the read registers,
+  and two pins exceed the 0.32 ns slew (0.347 ns). Its verdict is FAIL
+  only because the pending rows of routing, DRC and LVS were still listed
+  during that run; they are removed (runs record r07). Commit `fae5185`
+  makes `hold` pick the held or fresh word after the write-hit compares,
+  in kit AO22 cells behind the `grf_select` wrapper: placement then meets
+  setup at +0.3 ps with no `hold` path among the worst (run 13, runs
+  record r09). Its clock tree, route and sign-off have not been run, so
+  whether the miss is gone after routing is not known. The slew misses
+  have no fix yet.
 - The top misses the placement target: -130.3 ps at SS (run 12, commit
   `d1abcd0`), in the router's count of results for each bank that sets the
   stall copies. The pair-merged bypass took the worst bypass path from
@@ -88,7 +98,7 @@ Open, each with its row in `signoff/pending`:
 - Routing and GDS of the top, so no sign-off of the top beyond function
   and early checks; the top's scan shift simulation; coverage in CI at RTL
   freeze.
-- The file synthesizes to 4 x 31,409 + 49,195 = 174,831 cells against about
+- The file synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against about
   123,000 planned.
 
 Own checks and what they stand in for:
@@ -124,14 +134,14 @@ Own checks and what they stand in for:
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload` |
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `d1abcd0` |
 | SLVT share | at most 25% | bank 5.7% in the final layout, top 8.1% after placement | runs 11 and 12 |
-| Core clock, bank | 1.111 ns at SS | -0.1 ps after placement, -3.8 ps after the clock tree, -68.2 ps in the final layout | runs 10 and 11, runs record r07 |
+| Core clock, bank | 1.111 ns at SS | run 11's RTL: -0.1 ps after placement, -3.8 ps after the clock tree, -68.2 ps in the final layout; current RTL: +0.3 ps after placement, not routed | runs 10, 11 and 13, runs records r07 and r09 |
 | Core clock, top | 1.111 ns at SS | -130.3 ps after placement | run 12, runs record r08 |
 | Hold at FF | met | bank +10.0 ps in the final layout; top +7.1 ps after its clock tree against the bank's views, -55.5 ps in flat timing | runs 11 and 12, runs record r08 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker after eight rounds | run 11, runs record r07 |
 | Bank sign-off | SIGNOFF PASS | misses setup (-68.2 ps) and two slew limits; every other check passes | run 11, runs record r07, [runs/signoff.csv](runs/signoff.csv) |
 | Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 7,298 overflow after two rounds | run 12 |
-| Cells | about 123,000 in all | 4 x 31,409 + 49,195 = 174,831 synthesized | `416c5f3`, `d1abcd0` |
+| Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
 | Static IR drop | 1% bank, 2% top | bank 0.50%; top not run | run 11 |
 | Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
 
