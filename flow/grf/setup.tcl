@@ -17,7 +17,7 @@ set rtl_files [glob -nocomplain $root/rtl/*.sv]
 file mkdir $reports_dir
 
 # Kit, corners and macros; the banks from their placed abstract
-set threads 8
+set threads [env_or PNR_THREADS 8]
 set corners {SS FF}
 set flavours {R L SL}
 set bank_master grf_bank

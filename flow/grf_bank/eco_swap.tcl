@@ -90,10 +90,31 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
+# Worst transition on the nets that an instance drives
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin ne "" && $pin ne "NULL"} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
 # Hold: slower flavour on cells of the failing paths at the fast corner
-# while their own setup slack stays above a margin
+# while their own setup slack stays above a margin. A slower flavour raises
+# a driver's transition by up to about a third, so drivers already near the
+# 320 ps limit of the kit's Liberty keep their flavour.
 set slower {SL L L R}
 set setup_margin 30.0
+set hold_slew_ceiling 220.0
+set hold_swapped {}
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
   set failing [llength $paths]
@@ -111,7 +132,10 @@ for {set round 0} {$round < 4} {incr round} {
         set worst [expr {min($worst, [get_property $pin slack_max])}]
       }
     }
-    if {$worst > $setup_margin} {
+    if {$worst > $setup_margin && [driven_slew $inst] < $hold_slew_ceiling} {
+      if {![dict exists $hold_swapped [$inst getName]]} {
+        dict set hold_swapped [$inst getName] $flavour
+      }
       incr count [swap_flavour $inst [dict get $slower $flavour]]
     }
   }
@@ -121,6 +145,20 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# Undo the hold swaps that leave a transition within 20 ps of the limit.
+# After run 11's swaps sign-off found two pins at 347 ps, and margins at
+# global route had not kept them off the limit.
+set slew_guard 300.0
+set restored 0
+progress swap "slew limit misses after the hold swaps: [sta::max_slew_violation_count]"
+dict for {name flavour} $hold_swapped {
+  set inst [$block findInst $name]
+  if {[driven_slew $inst] > $slew_guard} {
+    incr restored [swap_flavour $inst $flavour]
+  }
+}
+progress swap "slew guard: $restored hold swaps undone, [sta::max_slew_violation_count] slew limit misses left"
 
 report_slacks "after $swapped swaps"
 set share [flavour_share $slvt_flavour]
