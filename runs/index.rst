@@ -196,3 +196,25 @@ record of each run is in the file that the last column names.
      - not run
      - 5,635 (cells)
      - ``r09_bank_late_hold.rst``
+   * - 14
+     - ``937451f``
+     - ``grf_bank``
+     - route, ECO, swaps, final, sign-off
+     - +0.8
+     - 0
+     - +4.3
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 6,513 (cells)
+     - ``r10_bank_route_late_hold.rst``
+   * - trial
+     - ``937451f`` and a trial RTL
+     - ``grf``
+     - placement (bank views of run 14's tree)
+     - -358.9
+     - -128,403
+     - -144.4
+     - 7,036
+     - not run
+     - 49,437 (synthesized cells)
+     - ``r11_top_stall_copies.rst``

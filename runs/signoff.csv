@@ -4,15 +4,15 @@ grf_bank,bench_read_latency_cycles,4
 grf_bank,bench_read_ops_per_cycle,12
 grf_bank,bench_spill_cycles_96,24
 grf_bank,bench_write_ops_per_cycle,8
-grf_bank,cell_area_um2,6560.23
+grf_bank,cell_area_um2,6512.75
 grf_bank,core_area_um2,12774.4
 grf_bank,die_area_um2,14192.8
 grf_bank,excepted_endpoints,0
 grf_bank,exceptions,2
-grf_bank,hold_slack_ns,0.009994
+grf_bank,hold_slack_ns,0.00428
 grf_bank,period_ns,1.111
-grf_bank,power_mw,22.2329
-grf_bank,setup_slack_ns,-0.068172
-grf_bank,synth_cells,31407
+grf_bank,power_mw,22.4536
+grf_bank,setup_slack_ns,0.000846
+grf_bank,synth_cells,30251
 grf_bank,timed_endpoints,15368
-grf_bank,wire_length_um,538787
+grf_bank,wire_length_um,549246
