@@ -471,11 +471,21 @@ def check(args):
     seconds, _ = run(command, os.path.join(args.out, "compile.log"), args.timeout, "compile",
                      allowed=r"asap7sc7p5t_SEQ_RVT_TT_220101\.v:\d+: sorry: ifnone with an edge-sensitive path")
     say(f"compiled in {seconds:.0f} s")
+    # A macro whose controls come from flops warns while they still shift
+    # unknown values in. Accept exactly that warning from the macro models,
+    # because no chain passes through a macro's memory.
+    unknown_controls = None
+    if model_modules:
+        unknown_controls = (r"^warning: ce_in=1, we_in is \S+, addr_in = \S+ in "
+                            f"({'|'.join(sorted(model_modules))})$")
     seconds, text = run([vvp, "-n", image], os.path.join(args.out, "simulate.log"), args.timeout,
-                        "simulation")
+                        "simulation", allowed=unknown_controls)
     if f"scan_shift_tb: done after {cycles} cycles" not in text:
         raise CheckError("simulation ended before the last cycle")
     say(f"simulated {cycles} cycles in {seconds:.0f} s")
+    warnings = len(re.findall(unknown_controls, text, re.M)) if unknown_controls else 0
+    if warnings:
+        say(f"{warnings} macro warnings of unknown controls during the shift")
 
     # read the recorded outputs and flops
     streams = [[None] * cycles for _ in chains]

@@ -257,9 +257,69 @@ module grf_tb;
     return 1;
   endfunction
 
+  // Readiness around the commands of the directed RSE test. The
+  // specification bounds the rise of rse_cmd_ready after a spill or fill by
+  // the fall of stall, and not to an exact cycle, so only that bound is
+  // checked here.
+
+  typedef enum {WATCH_IDLE, WATCH_STALL, WATCH_RISE, WATCH_READY} watch_e;
+
+  bit     watch_on = 0;
+  bit     watch_moves = 0;
+  watch_e watch = WATCH_IDLE;
+  longint watch_accept;
+  longint watch_fall;
+  int     watch_commands = 0;
+  int     watch_rise [4] = '{0, 0, 0, 0};
+
+  function automatic void watch_ready(bit accepted, core_out_t out);
+    longint t;
+    if (!watch_on) return;
+    t = model.cycle;
+    if (out.dc_req_valid || out.dc_rsp_ready || model.debug_busy())
+      model.fail($sformatf("directed RSE test: link or debug access active in cycle %0d", t));
+
+    // arm on a command that moves registers
+    if (accepted) begin
+      watch_accept = t - 1;
+      watch = watch_moves ? WATCH_STALL : WATCH_IDLE;
+      if (watch_moves && out.rse_cmd_ready)
+        model.fail($sformatf("rse_cmd_ready high in cycle %0d, right after the command of cycle %0d", t, t - 1));
+    end
+
+    if (watch == WATCH_STALL && !out.stall) begin
+      watch_fall = t;
+      watch = WATCH_RISE;
+    end
+
+    case (watch)
+      WATCH_STALL:
+        if (out.rse_cmd_ready)
+          model.fail($sformatf("rse_cmd_ready high in cycle %0d with stall high after the command of cycle %0d",
+                               t, watch_accept));
+      WATCH_RISE:
+        if (out.rse_cmd_ready) begin
+          watch_rise[t - watch_fall]++;
+          watch_commands++;
+          $display("grf_tb: command of cycle %0d, stall low from cycle %0d, rse_cmd_ready high from cycle %0d",
+                   watch_accept, watch_fall, t);
+          watch = WATCH_READY;
+        end else if (t >= watch_fall + 3) begin
+          model.fail($sformatf("rse_cmd_ready low in cycle %0d, three cycles after stall fell, command of cycle %0d",
+                               t, watch_accept));
+          watch = WATCH_IDLE;
+        end
+      WATCH_READY:
+        if (!out.rse_cmd_ready && !accepted)
+          model.fail($sformatf("rse_cmd_ready fell in cycle %0d with no command, link or debug access", t));
+      default: ;
+    endcase
+  endfunction
+
   initial begin : core_side
     core_in_t  in_now;
     core_out_t out_now;
+    bit        accepted_last;
     bit        ready;
     bit        rsp_valid;
     bit [63:0] rsp_data;
@@ -269,11 +329,13 @@ module grf_tb;
       if (finished) break;
       out_now = sample_out();
       in_now = sample_in();
+      accepted_last = 0;
       if (have_last) begin
         model.commit(in_now, out_last);
         if (in_now.rst_n && in_now.cmd_valid && out_last.rse_cmd_ready) begin
           rse_cmd_valid = 0;
           commands_accepted++;
+          accepted_last = 1;
         end
         if (in_now.rst_n && !out_last.stall) begin
           need_inputs = 1;
@@ -281,6 +343,7 @@ module grf_tb;
         end
       end
       model.check(out_now);
+      watch_ready(accepted_last, out_now);
       if (model.cycle >= trace_from && model.cycle <= trace_to)
         $display("trace %0d: rst_n %0b stall %0b ready %0b op_valid %h rd_valid %h wb_valid %h pred %h",
                  model.cycle, rst_n, stall, rse_cmd_ready, op_valid, rd_valid, wb_valid, wb_pred,
@@ -931,6 +994,67 @@ module grf_tb;
     run_cmd(0, 50, '0, knobs);
     run_cmd(1, FRAME, '0, knobs);
     traffic(knobs, 10);
+    idle(8);
+    directed_ready();
+  endtask
+
+  // Present one command with no traffic and wait until it is accepted
+  task automatic directed_cmd(int op, int count, int gap, bit conflict = 0);
+    longint accepted_before;
+    repeat (gap) begin
+      stage_clear();
+      issue();
+    end
+    accepted_before = commands_accepted;
+    watch_moves = op < 2 && clip_count(7'(count)) > 0 && !(op == 1 && model.bsp == 0);
+    stage_clear();
+    if (conflict)
+      for (int j = 0; j < 4; j++) stage_result(j, 32 + 4 * rng.below(24), rng.next(), 8'hff, rng.chance(50), 1'b1);
+    stage_cmd(op, count, 64'h0000_0000_0004_0000);
+    issue();
+    while (commands_accepted == accepted_before || rse_cmd_valid || staged_cmd) begin
+      stage_clear();
+      issue();
+    end
+  endtask
+
+  // Commands back to back, each held until the first cycle that
+  // rse_cmd_ready allows, with a check of rse_cmd_ready in every cycle
+  // around them, then a read of every stacked register
+  task automatic directed_ready();
+    int plan [$][3];
+    $display("grf_tb: directed commands back to back");
+    wait_settled();
+    directed_cmd(2, 0, 0);
+    for (int c = 4; c < 16; c++) begin
+      stage_clear();
+      for (int j = 0; j < 8; j++) stage_result(j, 8 * c + j, rng.next(), 8'hff, rng.chance(50), 1'b1);
+      issue();
+    end
+    idle(4);
+    watch_on = 1;
+
+    // op, count and idle cycles before the command; spills end inside and
+    // on the edge of a NaT word
+    plan = '{'{0, 10, 0}, '{0, 5, 0}, '{1, 5, 0}, '{1, 10, 0}, '{0, 21, 0}, '{0, 1, 0}, '{0, 3, 1},
+             '{1, 4, 2}, '{1, 21, 0}, '{0, FRAME, 0}, '{1, FRAME, 0}, '{0, 7, 3}, '{1, 50, 0},
+             '{0, 9, 0}, '{2, 0, 0}, '{0, 6, 0}, '{1, 6, 0}};
+    foreach (plan[i]) directed_cmd(plan[i][0], plan[i][1], plan[i][2]);
+
+    // add a stall cycle for held results
+    directed_cmd(0, 4, 0, 1);
+    directed_cmd(1, 4, 0);
+    idle(6);
+    watch_on = 0;
+    $display("grf_tb: rse_cmd_ready rose 0, 1, 2 and 3 cycles after stall fell for %0d, %0d, %0d and %0d of %0d commands",
+             watch_rise[0], watch_rise[1], watch_rise[2], watch_rise[3], watch_commands);
+
+    // read back every stacked register
+    for (int r = 32; r < 128; r += 12) begin
+      stage_clear();
+      for (int i = 0; i < 12; i++) stage_read(i, r + i);
+      issue();
+    end
     idle(8);
   endtask
 

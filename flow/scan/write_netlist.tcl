@@ -4,6 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set db $::env(NETLIST_DB)
 set out $::env(NETLIST_OUT)
 set macro_lefs [expr {[info exists ::env(NETLIST_MACRO_LEFS)] ? $::env(NETLIST_MACRO_LEFS) : ""}]
+set_thread_count 1
 
 # Read the technology, the cells and the macros
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -55,5 +55,17 @@ else
     echo "== scan_shift_bad ACCEPTED a bad case, log in $out/scan_shift_bad.log"
 fi
 
+# Top scan shift with a bank's netlist missing, a bank left out of a chain,
+# a time-out, and two banks swapped in one chain with a flop bypassed in
+# another; the script exits 0 only when it saw all five rejected
+echo "== scan_shift_bad_grf: python3 tests/cases/scan_shift_bad_grf.py"
+if python3 tests/cases/scan_shift_bad_grf.py --build "$root/build" --out "$out/scan_shift_grf" > "$out/scan_shift_bad_grf.log" 2>&1; then
+    rejected=$((rejected + 5))
+    echo "== scan_shift_bad_grf rejected: $(tail -n 1 "$out/scan_shift_bad_grf.log")"
+else
+    accepted=$((accepted + 1))
+    echo "== scan_shift_bad_grf ACCEPTED a bad case, log in $out/scan_shift_bad_grf.log"
+fi
+
 echo "bad cases: $rejected rejected, $accepted accepted"
 [ $accepted -eq 0 ]
