@@ -89,3 +89,35 @@ next step is an electrical ECO on the routed database that splits
 ``net8068`` and the spill-word clock leaf with new buffers and routes them
 afresh; it was not run, because a fresh route of the bank takes about
 45 minutes and moves setup by tens of picoseconds.
+
+A trial of that ECO (not landed)
+--------------------------------
+
+A scratch copy of the ECO stage repaired with a 20% slew and capacitance
+margin (not 10%) and gave each clock leaf buffer whose sinks saw more than
+70 ps at SS the next buffer size, then routed afresh from run 14's routed
+database. It made things worse, so the committed ECO stage is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, final stage
+     - Run 14
+     - ECO trial
+   * - SS setup WNS
+     - +0.6 ps
+     - -1.2 ps
+   * - FF hold WNS
+     - +4.3 ps
+     - -16.4 ps
+   * - Slew and capacitance misses (flow's count)
+     - 7
+     - 18
+   * - Clock leaves over 70 ps at SS
+     - 9 before the ECO
+     - 7 after resizing all 9
+
+Each fresh route moves every net, so the hold repair ahead of it (5 ps
+margin) did not hold, and new slews came up elsewhere. The two nets need a
+repair that keeps the other wires: new buffers routed on their own, which
+the bank's incremental global route has not yet done cleanly.
