@@ -41,10 +41,12 @@ handoff-grf_bank: gds-grf_bank abstract-grf_bank
 	  constraints/grf_bank_*.sdc $(HANDOFF)/grf_bank/
 	@echo "handoff: $(HANDOFF)/grf_bank"
 
-# The top's flow ends at placement, so it has no views to hand off
-handoff-grf:
-	@echo "handoff-grf: the top flow ends at placement; no GDS, netlist or SPEF of grf yet"
-	@exit 1
+handoff-grf: gds-grf
+	@mkdir -p $(HANDOFF)/grf
+	cp $(BUILD)/grf/6_final.gds $(BUILD)/grf/6_final.v $(BUILD)/grf/6_final_SS.spef \
+	  $(BUILD)/grf/6_final_FF.spef $(filter-out constraints/grf_bank_%,$(wildcard constraints/grf_*.sdc)) \
+	  $(HANDOFF)/grf/
+	@echo "handoff: $(HANDOFF)/grf"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -59,7 +59,7 @@ $(PNR_BUILD)/grf_bank/5_swap.odb: $(PNR_BUILD)/grf_bank/.5_swap.sha
 	$(call pnr_run,grf_bank,eco_swap,5_swap)
 
 # Fill, extraction and final timing
-$(PNR_BUILD)/grf_bank/.6_final.sha: $(PNR_BUILD)/grf_bank/5_swap.odb $(PNR_ROOT)/flow/grf_bank/finish.tcl \
+$(PNR_BUILD)/grf_bank/.6_final.sha: $(PNR_BUILD)/grf_bank/5_swap.odb $(PNR_ROOT)/flow/grf_bank/finish.tcl $(PNR_ROOT)/flow/final.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf_bank)
 	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
 
@@ -106,3 +106,84 @@ $(PNR_BUILD)/grf/.4_cts.sha: $(PNR_BUILD)/grf/3_place.odb $(PNR_ROOT)/flow/grf/c
 
 $(PNR_BUILD)/grf/4_cts.odb: $(PNR_BUILD)/grf/.4_cts.sha
 	$(call pnr_run,grf,clock,4_cts)
+
+# Top routing, final stage and GDS
+.PHONY: global-route-grf route-grf final-grf gds-grf
+global-route-grf: $(PNR_BUILD)/grf/5_route_global.odb
+route-grf: $(PNR_BUILD)/grf/5_route.odb
+final-grf: $(PNR_BUILD)/grf/6_final.odb
+gds-grf: $(PNR_BUILD)/grf/6_final.gds
+
+PNR_STAGE_INPUTS_grf = $(PNR_SDC_FILES_grf) $(PNR_DONT_USE) $(PNR_BANK_VIEWS) $(PNR_LIB) \
+  $(PNR_ROOT)/flow/grf/setup.tcl pnr-force
+
+# Global route, judged on its own database and congestion report before the
+# detailed route starts
+$(PNR_BUILD)/grf/.5_route_global.sha: $(PNR_BUILD)/grf/4_cts.odb $(PNR_ROOT)/flow/grf/route.tcl \
+    $(PNR_STAGE_INPUTS_grf)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf))
+
+$(PNR_BUILD)/grf/5_route_global.odb: $(PNR_BUILD)/grf/.5_route_global.sha
+	$(call pnr_run,grf,route,5_route_global)
+
+# The router's last round, counted from 0; a lower one ends a trial route early and dirty
+PNR_ROUTE_ROUNDS ?= 64
+
+$(PNR_BUILD)/grf/.5_route.sha: $(PNR_BUILD)/grf/5_route_global.odb $(PNR_ROOT)/flow/grf/detail_route.tcl \
+    $(PNR_STAGE_INPUTS_grf)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf) rounds $(PNR_ROUTE_ROUNDS))
+
+$(PNR_BUILD)/grf/5_route.odb: $(PNR_BUILD)/grf/.5_route.sha
+	$(call pnr_run,grf,detail_route,5_route,PNR_ROUTE_ROUNDS=$(PNR_ROUTE_ROUNDS))
+
+$(PNR_BUILD)/grf/.6_final.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/finish.tcl $(PNR_ROOT)/flow/final.tcl \
+    $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf))
+
+$(PNR_BUILD)/grf/6_final.odb: $(PNR_BUILD)/grf/.6_final.sha
+	$(call pnr_run,grf,finish,6_final)
+
+$(addprefix $(PNR_BUILD)/grf/,6_final.def 6_final.v 6_final_SS.spef 6_final_FF.spef \
+    reports/6_final_vias.rpt): $(PNR_BUILD)/grf/6_final.odb ;
+
+# GDS in two steps. The DEF is streamed with the banks' cell left empty, and
+# the routed bank's GDS then fills that cell; reading the bank's GDS straight
+# into the stream would add its via cells' shapes to the top's via cells of
+# the same name. Each step checks its own vias or shapes.
+PNR_LYT_grf := $(PNR_BUILD)/grf/klayout.lyt
+PNR_LEFS_grf := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PNR_PLATFORM)/lef/fakeram7_64x21.lef $(PNR_BUILD)/grf_bank/grf_bank.lef
+PNR_GDS_grf := $(foreach flavour,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PNR_BLOCK_GDS_grf := $(PNR_BUILD)/grf_bank/6_final.gds
+
+# The platform ships no layout of the NaT SRAM, nor the bank of its spill-store SRAM
+PNR_GDS_EMPTY_grf := fakeram7_64x21|fakeram_256x64
+
+$(PNR_BUILD)/grf/.6_final_gds.sha: $(PNR_BUILD)/grf/6_final.def $(PNR_BUILD)/grf/reports/6_final_vias.rpt \
+    $(PNR_BLOCK_GDS_grf) $(PNR_GDS_grf) $(PNR_LEFS_grf) $(PNR_PLATFORM)/KLayout/asap7.lyt \
+    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
+    $(PNR_ROOT)/flow/lib/gds_vias.py $(PNR_ROOT)/flow/grf/merge_block_gds.py pnr-force
+	$(call pnr_stamp,$(PNR_GDS_EMPTY_grf))
+
+$(PNR_BUILD)/grf/6_final.gds: $(PNR_BUILD)/grf/.6_final_gds.sha
+	@mkdir -p $(PNR_BUILD)/grf/logs
+	@echo "pnr: grf 6_final.gds, log in $(PNR_BUILD)/grf/logs/6_gds.log"
+	@rm -f $@ $(PNR_BUILD)/grf/6_final.partial.gds $(PNR_BUILD)/grf/6_final.merged.gds
+	@cd $(PNR_BUILD)/grf && { \
+	  $(PNR_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(PNR_LYT_grf) --lef-files $(PNR_LEFS_grf) --reference-dir $(PNR_BUILD)/grf && \
+	  GDS_ALLOW_EMPTY='^($(PNR_GDS_EMPTY_grf)|grf_bank)$$' $(PNR_KLAYOUT) -zz -rd design_name=grf \
+	    -rd in_def=6_final.def -rd in_files="$(PNR_GDS_grf)" -rd seal_file= \
+	    -rd out_file=$(PNR_BUILD)/grf/6_final.partial.gds -rd tech_file=$(PNR_LYT_grf) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py && \
+	  $(PNR_PYTHON) $(PNR_ROOT)/flow/grf/merge_block_gds.py --gds $(PNR_BUILD)/grf/6_final.partial.gds \
+	    --block-gds $(PNR_BLOCK_GDS_grf) --cell grf_bank --allow-empty '$(PNR_GDS_EMPTY_grf)' \
+	    --out $(PNR_BUILD)/grf/6_final.merged.gds && \
+	  $(PNR_PYTHON) $(PNR_ROOT)/flow/lib/gds_vias.py --gds $(PNR_BUILD)/grf/6_final.merged.gds --lyt $(PNR_LYT_grf) \
+	    --expected reports/6_final_vias.rpt --top grf; \
+	} > logs/6_gds.log 2>&1 || { tail -30 logs/6_gds.log; echo "pnr: grf 6_final.gds failed"; exit 1; }
+	@grep -E '^gds_vias:|^merge_block_gds: [0-9]|stays empty|ERROR|WARNING' $(PNR_BUILD)/grf/logs/6_gds.log || true
+	@rm -f $(PNR_BUILD)/grf/6_final.partial.gds
+	@mv $(PNR_BUILD)/grf/6_final.merged.gds $@
+	@echo "pnr: $@, $$(du -h $@ | cut -f1)"

@@ -1,0 +1,76 @@
+# Top global route
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+read_kit $corners
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+routing_settings
+set block [ord::get_db_block]
+
+# Congestion table of a global route log; the last table is the final one
+proc congestion_table {log} {
+  set tables {}
+  set table {}
+  set keep 0
+  foreach line [split $log \n] {
+    if {[string match "Layer*Resource*Demand*" $line]} {
+      set keep 1
+      set table {}
+    }
+    if {$keep} {
+      lappend table $line
+    }
+    if {$keep && [string match "Total*" $line]} {
+      lappend tables $table
+      set keep 0
+    }
+  }
+  if {[llength $tables] == 0} {
+    error "no congestion table in the global route log"
+  }
+  return [lindex $tables end]
+}
+
+# Global route. Each round of congestion repair takes over a minute on this
+# top, so the rounds are capped and the overflow left is reported.
+set congestion_rounds 12
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations $congestion_rounds \
+  -congestion_report_file $reports_dir/5_route_congestion_markers.rpt
+set log [utl::teeStringEnd]
+set table [congestion_table $log]
+set overflow [global_overflow [join $table \n]]
+set file [open $reports_dir/5_route_congestion.rpt w]
+puts $file [join $table \n]
+close $file
+check_spare_layer $reports_dir/5_route_congestion.rpt
+progress route "global route, overflow $overflow after at most $congestion_rounds rounds"
+
+# Timing on the global route. The SDC's budgets count from the registers'
+# mean clock arrival, so it is read again on these parasitics.
+estimate_parasitics -global_routing
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  lassign [corner_slacks $corner] setup tns hold
+  progress route [format "%s at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $corner $setup $tns $hold]
+}
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+progress route "$misses slew and capacitance misses at global route"
+
+# Antennas. The kit's LEFs state no antenna rules and no diode cell, so this
+# repairs nothing and warns of the missing diode (GRT-0246).
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+report_stage_timing 5_route_global
+set file [open $reports_dir/5_route_global_summary.rpt a]
+puts $file "5_route_global overflow $overflow"
+puts $file "5_route_global slew and capacitance misses $misses"
+close $file
+save_stage 5_route_global
+

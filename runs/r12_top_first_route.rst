@@ -1,0 +1,110 @@
+Top: placement and clock tree on the final bank, first global route
+==================================================================
+
+Run 15 places the top of commit ``937451f`` (RTL of ``d1abcd0``) in the
+build folder, on six threads, with the views of run 14's final bank
+(runs record r10), builds its clock tree and routes it globally with the
+new route stage (``flow/grf/route.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, run 15
+     - SS setup WNS (ps)
+     - SS TNS (ps)
+     - FF hold WNS (ps)
+     - Overflow
+     - Cells
+   * - Placement
+     - -130.6
+     - -66,705
+     - -41.8
+     - 6,178
+     - 60,958
+   * - Clock tree (325 hold cells)
+     - -213.2
+     - -238,362
+     - +7.1
+     - not run
+     - 61,810
+   * - Global route, 12 rounds, no repair
+     - -598.5
+     - -438,034
+     - -60.8
+     - 4,410
+     - 61,810
+
+Placement and the tree repeat run 12 within a picosecond: the worst paths
+are still the result inputs into the stall register copies (runs records
+r08 and r11), and the tree still delays the top's registers by ten
+buffers to meet the banks' registers (mean arrival 662.4 ps at SS, bank
+clock pins at 284 ps).
+
+The global route leaves 3,274 of its 4,410 overflow on M6, where each bank
+keeps only its reserved bands for the top. The stage repairs nothing
+after the global route, so its 2,251 slew and capacitance misses stand,
+and they set the worst path::
+
+    group_stall[4]_reg/QN    ->  4 wire buffers             1269.3 ps
+    _39483_  INVx11_ASAP7_75t_L   127 loads, 145.8 fF    90.3   1359.6 ps
+    _39533_  NOR2x1_ASAP7_75t_L    12 loads, 399.5 ps slew  602.3  1961.9 ps
+    ...      op_data[678]_reg/D                              2364.4 ps   slack -598.5 ps
+
+The next step for this stage is the bank's pattern: repair slew,
+capacitance and timing on the global route's parasitics, with margins,
+and route globally again before the detailed route.
+
+The top's scan shift (``make scan-shift-grf``) on run 15's placement
+passes through all nine chains, with the four banks' own placed netlists
+(run 14)::
+
+    scan-shift: 9 chains of 222 to 2081 flops, 16860 scan flops, clocks clk hclk
+    scan-shift: chain 7 clk scan_in[7] -> scan_out[7]: 2081 flops, inverting, 2145 output bits and 32 flop snapshots match
+    scan-shift: chain 8 hclk scan_in[8] -> scan_out[8]: 222 flops, non-inverting, 4004 output bits and 32 flop snapshots match
+    SCAN SHIFT grf: PASS, 9 chains, 2610 s
+
+Flat timing after both trees
+----------------------------
+
+``make flat-timing FLAT_STAGE=cts`` on run 15's tree and run 14's bank
+tree, each with its placement estimates and propagated clocks::
+
+    FLAT func slow setup_wns=-291.7 hold_wns=-19.4 setup_tns=-775961.9 hold_tns=-167.3 unit=ps stage=cts
+    FLAT func fast setup_wns=-0.1 hold_wns=-67.9 setup_tns=-0.1 hold_tns=-62601.7 unit=ps stage=cts
+    FLAT shift slow setup_wns=502.4 hold_wns=-19.4 setup_tns=0.0 hold_tns=-167.3 unit=ps stage=cts
+    FLAT shift fast setup_wns=710.0 hold_wns=-67.9 setup_tns=0.0 hold_tns=-62665.1 unit=ps stage=cts
+
+By class at SS in ``func``: the top's own paths -291.7 ps (``wb_valid[0]``
+to ``group_stall[1]_reg``), top to bank -248.0 ps (``dbg_wr_en[2]_reg`` to
+a clock gate's enable in ``u_bank2``), bank to top -95.3 ps (a bank's
+``sram_sel_reg`` to ``dc_req_wdata[31]_reg``). At FF the top's write data
+misses hold into the banks by 67.9 ps (``bank_wr_data[60]_reg`` to
+``u_bank0/entry_word[1230]_reg``), and each bank misses hold by 30.1 ps
+inside on a scan path (``r3_idx[118]_reg`` to ``entry_word[1165]_reg/SI``),
+where the bank's own tree read +9.5 ps. Both are on the clock trees'
+estimates, before the bank's route and ECO.
+
+A trial through detailed route, fill and GDS
+--------------------------------------------
+
+The route, final and GDS stages were first run end to end in a scratch
+folder on four threads. That trial is not a run of the design: its
+netlist came from a top RTL under edit at the time (49,211 cells), which
+was never committed, its placement script was changed while it ran, and
+it took the bank's views from run 14's clock tree. Its figures show what
+the stages do, not where the design stands::
+
+    global route, 12 rounds     overflow 4,085 (M6 2,847, M2 441, M4 415, M7 319), SS WNS -619.8 ps
+    detailed route, 3 rounds    77,115, then 36,472, then 32,528 violations; 0 antenna violations; no wire on M8
+    final, SPEF per corner      SS WNS -644.3 ps, FF hold -58.6 ps, 2,445 slew and capacitance misses
+    GDS                         every via layer V1 to V8 matches the database; the bank cell holds the bank GDS
+
+Each detailed-route round took about 30 minutes, and the markers lie
+mostly in the spine on M2 to M4 (end-of-line keep-out, shorts and
+spacing), 21,182 of 26,776 reported, so more rounds at this density will
+not clear them. The GDS is merged in two steps: the DEF is streamed with
+the bank cell empty, and the bank's own GDS then fills it, because
+streaming both at once doubles the shapes of via cells that share a name.
+
+Not run at the top: repair on the global route, a routed ECO, sign-off,
+DRC and LVS on the GDS, and IR drop.
