@@ -218,3 +218,36 @@ record of each run is in the file that the last column names.
      - not run
      - 49,437 (synthesized cells)
      - ``r11_top_stall_copies.rst``
+   * - 15
+     - ``937451f``
+     - ``grf``
+     - placement
+     - -130.6
+     - -66,705
+     - -41.8
+     - 6,178
+     - not run
+     - 8,029 (cells)
+     - ``r12_top_first_route.rst``
+   * - 15
+     - ``937451f``
+     - ``grf``
+     - clock tree
+     - -213.2
+     - -238,362
+     - +7.1
+     - not run
+     - not run
+     - 8,148 (cells)
+     - ``r12_top_first_route.rst``
+   * - 15
+     - ``970f9fd``
+     - ``grf``
+     - global route, no repair
+     - -598.5
+     - -438,034
+     - -60.8
+     - 4,410
+     - not run
+     - 8,148 (cells)
+     - ``r12_top_first_route.rst``

@@ -24,15 +24,16 @@ under [runs/](runs/), with the run table in [runs/index.rst](runs/index.rst).
 
 ## Status
 
-The figures below come from commit `ff1ed92` for the bank's layout (run
-11), `fae5185` for the bank's latest placement (run 13), `d1abcd0` for the
-top (run 12), and from the runs that the table names. The design is **not
-signed off**: the bank's final layout of run 11 passes most of the sign-off
-but misses setup by 68 ps and two slew limits, and the top has no routing
-or GDS. The bank's RTL changed after run 11 (commit `fae5185`, runs record
-r09) to take the `hold` input out of that setup miss; the new RTL is placed
-(run 13) but not yet routed or signed off. `make signoff` does not pass.
-The RTL is not frozen.
+The figures below come from commit `937451f` for the bank's layout and
+sign-off (run 14, RTL of `fae5185`) and for the top's placement and clock
+tree (run 15, RTL of `d1abcd0`), from `970f9fd` for the top's global route
+(run 15), and from the runs that the table names. The design is **not
+signed off**. The bank's final layout meets setup and hold at sign-off and
+passes every check but two small electrical ones (seven scan-enable slews
+and one clock slew). The top is placed, has its clock tree and a first
+global route, but is not routed clean, has no GDS of record and has not
+been through the sign-off beyond function and early checks. `make
+signoff` does not pass. The RTL is not frozen.
 
 Closed:
 
@@ -46,60 +47,55 @@ Closed:
   those runs.
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
-- The bank meets the placement target: -0.1 ps at SS against -56 ps, with
-  FF hold +10.2 ps (run 10), and -3.8 ps after its clock tree. On the
-  current RTL it places at +0.3 ps with FF hold +9.8 ps (run 13).
-- The bank routes clean: its detailed router ends with no marker, in eight
-  or nine rounds (runs record r07). A clean route needed the repair
-  buffers spread by a second global placement and one free site beside
-  every cell.
+- The bank meets the placement target: +0.3 ps at SS with FF hold +9.8 ps
+  (run 14, as run 13).
+- The bank routes clean (no router marker) and its final layout meets
+  setup at every corner and mode (+0.8 ps at SS) and hold at every corner
+  (+4.3 ps at FF), read by the sign-off command (run 14, runs record r10).
 - The bank has a GDS, whose via cuts match the database, and views (LEF,
   Liberty at SS, FF and TT, each written in a session of its own) from its
   final database.
-- The sign-off command, run in full on the bank's final layout (run 11),
-  passes lock, design, bench, coverage, mutants, gatesim, size, equiv,
-  rtl, structure, crossings, placement, macros, grid, routing, DRC
-  (on the 36 of 153 windows that the deck samples), LVS (traced, since
-  the kit has no LVS deck), power (22.2 mW), IR drop (0.50% against 1%),
-  corners, parasitics, clocks, SDC, constrained and exceptions. Hold is
-  met at every corner. The run's figures are recorded in
-  [runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes.
-- The bank's eight scan chains shift end to end in simulation
-  (`make scan-shift-grf_bank`, on the placed netlist).
+- The sign-off command, run in full on run 14's final layout, passes lock,
+  design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, routing, DRC (on the 36 of 153
+  windows that the deck samples), LVS (traced, since the kit has no LVS
+  deck), power (22.5 mW), IR drop (0.50% against 1%), corners,
+  parasitics, slack, SDC, constrained and exceptions. Its figures are in
+  [runs/signoff.csv](runs/signoff.csv), which `signoff run --record`
+  writes.
+- Scan shifts end to end in simulation at both levels: the bank's eight
+  chains (`make scan-shift-grf_bank`) and the top's nine chains through
+  the four banks' own netlists (`make scan-shift-grf`, run 15's placement,
+  runs record r12).
+- The top has route, final and GDS stages (`make route-grf final-grf
+  gds-grf`); the GDS stage merges the bank's GDS and checks every via
+  layer. They were run end to end only in a trial on an uncommitted
+  netlist (runs record r12).
 
 Open, each with its row in `signoff/pending`:
 
-- The bank's final layout of run 11 misses setup by 68.2 ps at SS in 52
-  endpoints, all on the `hold` input's fan-out into the read registers,
-  and two pins exceed the 0.32 ns slew (0.347 ns). Its verdict is FAIL
-  only because the pending rows of routing, DRC and LVS were still listed
-  during that run; they are removed (runs record r07). Commit `fae5185`
-  makes `hold` pick the held or fresh word after the write-hit compares,
-  in kit AO22 cells behind the `grf_select` wrapper: placement then meets
-  setup at +0.3 ps with no `hold` path among the worst (run 13, runs
-  record r09). Its clock tree, route and sign-off have not been run, so
-  whether the miss is gone after routing is not known. The slew misses
-  have no fix yet.
-- The top misses the placement target: -130.3 ps at SS (run 12, commit
-  `d1abcd0`), in the router's count of results for each bank that sets the
-  stall copies. The pair-merged bypass took the worst bypass path from
-  -143.6 to -67.7 ps in a placement on the earlier floorplan. Its placement-stage global route overflows by
-  7,298 after two rounds (3,178 after thirty), mostly on M6 above the
-  north banks and in the spine (runs record r08).
-- Flat timing after both clock trees (`make flat-timing FLAT_STAGE=cts`,
-  commit `679d1be`) fails: -288.1 ps of setup at SS in the top's own
-  paths, -191.7 ps from the top into the banks, and -55.5 ps of hold at
-  FF from the top's write data into the banks, which the top's run against
-  the bank's views does not see (runs record r08).
-- The top's clock tree, built on run 12 in a scratch folder, delays its
-  register tree by ten buffers to meet the banks' registers (commit
-  `679d1be`): hold is met at SS and FF after 325 hold cells, and setup is
-  -212.1 ps at SS in the top's own result-to-stall logic (runs record r08).
-- Routing and GDS of the top, so no sign-off of the top beyond function
-  and early checks; the top's scan shift simulation; coverage in CI at RTL
-  freeze.
-- The file synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against about
-  123,000 planned.
+- The bank's sign-off fails on seven pins over the 0.32 ns slew at FF
+  (worst 0.331 ns), all on the scan-enable tree that repair built, and
+  on one clock pin at 78.7 ps against 60 ps at TT. A trial ECO with wider
+  margins and larger clock leaves, routed afresh, came out worse (runs
+  record r10); the nets need a repair that keeps the other wires.
+- The top misses the placement target: -130.6 ps at SS (run 15), from
+  the result inputs through the router's count of results for each bank
+  into the stall register copies. A trial that counts in a tree and keeps
+  part of the copies beside the result ports took that path from -169.1
+  to -84.5 ps on other views, but made TNS and `rse_cmd_ready` worse, and
+  was not landed (runs record r11).
+- The top's clock tree misses setup by 213.2 ps at SS, with hold met at
+  both corners (run 15). Its global route overflows by 4,410, 3,274 of it
+  on M6 over the banks, and reads -598.5 ps of setup, because the route
+  stage does not yet repair on the global route (runs record r12).
+- Flat timing after both trees fails: -291.7 ps of setup at SS in the
+  top's own paths and -248.0 ps from the top into the banks, -67.9 ps of
+  hold at FF from the top's write data into the banks, and -30.1 ps of
+  hold inside each bank on a scan path (runs record r12).
+- Routing, GDS and sign-off of the top; coverage in CI at RTL freeze.
+- The design synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against
+  about 123,000 planned.
 
 Own checks and what they stand in for:
 
@@ -107,22 +103,28 @@ Own checks and what they stand in for:
   RTL in Icarus, since Icarus 13 cannot parse the RTL's variable indices
   into packed arrays. Yosys turns each `if` into a select, which is more
   pessimistic about X than the RTL.
-- The scan shift simulation runs in Icarus 13 with the platform's cell
-  models, with zero delay, so it checks the chains' order and polarity and
-  not their timing.
+- The scan shift simulations run in Icarus 13 with the platform's cell
+  models, with zero delay, so they check the chains' order and polarity
+  and not their timing. At the top the SRAM models warn of unknown
+  controls while the chains fill, and the script accepts exactly that
+  warning. The top's run takes about 45 minutes, so it is not in CI.
 - The top's RTL places kit buffer cells by hand: two on each NaT write-data
   bit for the SRAMs' hold and one on each byte of the router's picks. The
+  bank's RTL places kit AO22 cells for the late hold select. The
   four-state check simulates them with simple models of its own
   (`scripts/xcheck/buffer_models.v`).
 - The route's ECO stage routes the whole bank afresh when hold, slew or
   capacitance misses need new cells, because rerouting only the touched
   nets through an incremental global route failed on this bank (runs
-  record r07). Such a reroute moves other nets, so its setup slack can
-  come out worse than before it.
+  record r07). Such a reroute moves other nets, so its slack can come out
+  worse than before it.
 - One mutant survives at each level. At the bank, `load` of a read port
-  stuck at 1 only reloads R3 with its own value. At the top,
-  `state_d[2]` of the RSE stuck at 0 may raise `rse_cmd_ready` one cycle
-  early, and needs a directed test.
+  stuck at 1 only reloads R3 with its own value. At the top, `state_d[2]`
+  of the RSE stuck at 0 moves `rse_cmd_ready` and the start of background
+  cache transfers by a cycle only where the specification leaves the
+  cycle open (it bounds the rise at three cycles after `stall` falls). The
+  bench's `rse` run checks those bounds cycle by cycle and the mutant meets
+  them, so no test from the specification can kill it.
 
 ## Targets and results
 
@@ -132,17 +134,17 @@ Own checks and what they stand in for:
 | Writes per cycle | 8 | 8 | bench `test=workload` |
 | Read latency | at most 4 cycles | 4 | bench `test=workload` |
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload` |
-| Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `d1abcd0` |
-| SLVT share | at most 25% | bank 5.7% in the final layout, top 8.1% after placement | runs 11 and 12 |
-| Core clock, bank | 1.111 ns at SS | run 11's RTL: -0.1 ps after placement, -3.8 ps after the clock tree, -68.2 ps in the final layout; current RTL: +0.3 ps after placement, not routed | runs 10, 11 and 13, runs records r07 and r09 |
-| Core clock, top | 1.111 ns at SS | -130.3 ps after placement | run 12, runs record r08 |
-| Hold at FF | met | bank +10.0 ps in the final layout; top +7.1 ps after its clock tree against the bank's views, -55.5 ps in flat timing | runs 11 and 12, runs record r08 |
+| Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
+| SLVT share | at most 25% | bank 2.5% in the final layout, top 11.1% after its clock tree | runs 14 and 15 |
+| Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | run 14, runs record r10 |
+| Core clock, top | 1.111 ns at SS | -130.6 ps after placement, -213.2 ps after the clock tree | run 15, runs record r12 |
+| Hold at FF | met | bank +4.3 ps at sign-off; top +7.1 ps after its clock tree against the bank's views, -67.9 ps in flat timing | runs 14 and 15, runs record r12 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
-| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker after eight rounds | run 11, runs record r07 |
-| Bank sign-off | SIGNOFF PASS | misses setup (-68.2 ps) and two slew limits; every other check passes | run 11, runs record r07, [runs/signoff.csv](runs/signoff.csv) |
-| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 7,298 overflow after two rounds | run 12 |
+| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
+| Bank sign-off | SIGNOFF PASS | FAIL: seven slews at FF (0.331 ns) and one clock slew at TT (78.7 ps); every other check passes | run 14, runs record r10, [runs/signoff.csv](runs/signoff.csv) |
+| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 6,178 overflow after two rounds, 4,410 after twelve | run 15 |
 | Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
-| Static IR drop | 1% bank, 2% top | bank 0.50%; top not run | run 11 |
+| Static IR drop | 1% bank, 2% top | bank 0.50%; top not run | run 14 |
 | Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
 
 ## Using the repository
@@ -161,12 +163,14 @@ installs.
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views, or the placed bank's with `PNR_ABSTRACT_STAGE=3_place` |
 | `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, fill, extraction and GDS |
-| `make cts-grf` | The top's clock tree on the bank's views |
+| `make cts-grf route-grf final-grf gds-grf` | The top's clock tree on the bank's views, global and detailed routing (`PNR_ROUTE_ROUNDS` caps the detailed router's rounds), fill, extraction and GDS with the bank's layout merged in |
 | `make scan-shift-grf_bank` | Shift through the bank's chains in simulation |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` by default) |
 | `make signoff` | Every level to GDS, the sign-off command and the own checks (outside CI; fails at the top today) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` (the top has none yet) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` |
 | `make model` | The Murphi models (outside CI) |
+
+The bank's OpenROAD stages run on eight threads, since a run repeats exactly only at a fixed count. The top's count is `PNR_THREADS` (eight by default; run 15 used six).
 
 `build/` is where every stage writes. A stage is redone when the content of
 its inputs changes. Keep `build/` outside the checkout if you like, as a link
