@@ -34,8 +34,14 @@ step scan_shift_grf_bank make -s scan-shift-grf_bank SCAN_STAGE=6_final
 step netlist_cells_grf_bank python3 scripts/cell_report.py build/grf_bank/6_final.v
 step xcheck make -s xcheck
 
-# the top, whose flow ends at placement
-step layout_grf bash -c 'echo "the top flow ends at placement: no clock tree, routing or GDS for grf"; exit 1'
+# the top from RTL to GDS on the bank's views, then its sign-off and own checks
+step layout_grf make -s gds-grf
+step signoff_grf signoff run signoff/grf.toml -j $jobs --out build/signoff/grf
+step scan_shift_grf make -s scan-shift-grf SCAN_STAGE=6_final
+step netlist_cells_grf python3 scripts/cell_report.py build/grf/6_final.v
+
+# timing across the hierarchy on both levels' signed netlists and parasitics
+step flat_timing make -s flat-timing FLAT_STAGE=route
 
 # the table of the runs
 step signoff_table python3 scripts/signoff_table.py build/signoff/grf_bank/report.json --out build/signoff/signoff_checks.csv
