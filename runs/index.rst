@@ -251,3 +251,14 @@ record of each run is in the file that the last column names.
      - not run
      - 8,148 (cells)
      - ``r12_top_first_route.rst``
+   * - 15
+     - ``970f9fd``
+     - ``grf``
+     - detailed route (3 rounds), final, GDS
+     - -803.4
+     - -523,021
+     - -62.7
+     - not run
+     - 27,835 router violations
+     - 8,148 (cells)
+     - ``r12_top_first_route.rst``

@@ -54,6 +54,30 @@ The next step for this stage is the bank's pattern: repair slew,
 capacitance and timing on the global route's parasitics, with margins,
 and route globally again before the detailed route.
 
+Run 15 then went on through three rounds of detailed routing
+(``PNR_ROUTE_ROUNDS=2``, 65 minutes on six threads), fill, extraction and
+GDS, on the committed RTL and the final bank's views and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, run 15
+     - Result
+   * - Detailed route, rounds 0 to 2
+     - 67,918, then 29,956, then 27,835 violations; 0 antenna violations
+   * - Final, SPEF read for each corner
+     - SS setup -803.4 ps (TNS -523,021 ps), FF setup -266.1 ps, hold -75.4 ps at SS and -62.7 ps at FF
+   * - Slew and capacitance misses
+     - 3,289
+   * - GDS (259 MB)
+     - every via layer V1 to V8 matches the database; the four bank cells hold the bank's GDS shape for shape; the NaT SRAM and the bank's SRAM cells stay empty
+
+The worst final path is the global route's: ``group_stall[4]_reg`` through
+the unrepaired bypass enable into ``op_data``. The detailed route stage
+ended with a Tcl error after it had saved its database, because its
+script was edited while the run read it; the final stage used that
+database.
+
 The top's scan shift (``make scan-shift-grf``) on run 15's placement
 passes through all nine chains, with the four banks' own placed netlists
 (run 14)::
