@@ -76,7 +76,8 @@ The worst final path is the global route's: ``group_stall[4]_reg`` through
 the unrepaired bypass enable into ``op_data``. The detailed route stage
 ended with a Tcl error after it had saved its database, because its
 script was edited while the run read it; the final stage used that
-database.
+database. The committed script differs from the one run only in the
+wording of its round cap and in how it writes the wire-length report.
 
 The top's scan shift (``make scan-shift-grf``) on run 15's placement
 passes through all nine chains, with the four banks' own placed netlists
