@@ -133,3 +133,40 @@ streaming both at once doubles the shapes of via cells that share a name.
 
 Not run at the top: repair on the global route, a routed ECO, sign-off,
 DRC and LVS on the GDS, and IR drop.
+
+Sign-off of run 15
+------------------
+
+``signoff run signoff/grf.toml -j 6 --record`` on run 15's final layout
+(picture ``grf_final.png``), with run 14's bank views and GDS::
+
+    FAIL  structure    constant outputs dc_req_addr[0..2]; unread inputs htrans[0], rse_cmd_addr[0..2]
+    FAIL  crossings    369 crossings with no [[crossing]] entry (dbg_ack_reg, dbg_ack_rdata[*]_reg, dbg_ack_nat_reg to hclk)
+    FAIL  equiv        8 of 1368 macro inputs differ from the synthesised netlist: u_bank0/scan_in[0] ...
+    FAIL  electrical   slew/func/SS: 3262 pins over; worst _80996_/A 2.802 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.80339 ns, group_stall[4]_reg/QN to op_data[672]_reg/D; 2431 of 9548 endpoints miss
+                       hold/func/SS: -0.075103 ns, rd_num[82] to bank_rd_idx[58]_reg/D; hold/func/FF: -0.062735 ns
+    FAIL  lvs          1163 shorts
+    FAIL  rtl          2 of 4093 registers' next states differ from the RTL: dc_rsp_ready, rse_cmd_ready
+    FAIL  ir           drop/VDD: 5.8509 % (at most 2), 41 mV at u_rse.g_nat[0].u_nat.u_macro (363.619, 125.856)
+    FAIL  clocks       port_skew/func/SS/clk: 0.075777 ns (at most 0.05555), 163 of 3300 port registers over
+    FAIL  routing      4 of 41 items passed
+
+Lock, design, bench, coverage, gatesim, size, placement, macros, grid,
+power, corners, parasitics, SDC, constrained and exceptions pass.
+
+Slack, electrical, routing and LVS follow from a route that was neither
+repaired nor finished. The others are new work for the top:
+
+* Structure, crossings and equiv are configuration items: the constant
+  and unread ports need written reasons, the debug handshake's crossings
+  need their entries (the handshake is synchronised and its data held
+  stable, as the plan states), and the banks' scan inputs need listing as
+  inserted by scan stitching.
+* The ``rtl`` check finds the next states of ``dc_rsp_ready`` and
+  ``rse_cmd_ready`` different from the RTL. It is not yet diagnosed; the
+  gate-level bench passes.
+* IR drop peaks at the east NaT SRAM, at the die's edge, so the grid
+  there needs more straps or feed points.
+* Port skew: 163 port registers arrive more than 55.6 ps from the mean,
+  up to 75.8 ps.

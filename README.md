@@ -30,10 +30,11 @@ tree (run 15, RTL of `d1abcd0`), from `970f9fd` for the top's global route
 (run 15), and from the runs that the table names. The design is **not
 signed off**. The bank's final layout meets setup and hold at sign-off and
 passes every check but two small electrical ones (seven scan-enable slews
-and one clock slew). The top is placed, has its clock tree and a first
-global route, but is not routed clean, has no GDS of record and has not
-been through the sign-off beyond function and early checks. `make
-signoff` does not pass. The RTL is not frozen.
+and one clock slew). The top has been taken once through routing (three
+rounds of the detailed router), fill and GDS, and through the full
+sign-off, which fails on timing, slews, routing, LVS shorts, IR drop,
+port skew and four configuration and equivalence items (run 15, runs
+record r12). `make signoff` does not pass. The RTL is not frozen.
 
 Closed:
 
@@ -68,9 +69,11 @@ Closed:
   the four banks' own netlists (`make scan-shift-grf`, run 15's placement,
   runs record r12).
 - The top has route, final and GDS stages (`make route-grf final-grf
-  gds-grf`); the GDS stage merges the bank's GDS and checks every via
-  layer. They were run end to end only in a trial on an uncommitted
-  netlist (runs record r12).
+  gds-grf`). Run 15's GDS holds the four banks' own GDS, and every via
+  layer matches the database.
+- The top's sign-off run on that layout passes lock, design, bench,
+  coverage, gatesim, size, placement, macros, grid, power, corners,
+  parasitics, SDC, constrained and exceptions.
 
 Open, each with its row in `signoff/pending`:
 
@@ -88,12 +91,22 @@ Open, each with its row in `signoff/pending`:
 - The top's clock tree misses setup by 213.2 ps at SS, with hold met at
   both corners (run 15). Its global route overflows by 4,410, 3,274 of it
   on M6 over the banks, and reads -598.5 ps of setup, because the route
-  stage does not yet repair on the global route (runs record r12).
+  stage does not yet repair on the global route. After three rounds the
+  detailed router leaves 27,835 violations (runs record r12).
+- The top's sign-off of run 15 fails: setup -0.803 ns at SS and hold
+  -0.075 ns; 3,262 pins over the slew limit; 37 of 41 routing rules and
+  1,163 LVS shorts from the unfinished route; IR drop 5.85% against 2% at
+  the east NaT SRAM; port register skew 75.8 ps against 55.6 ps; constant
+  and unread ports without written reasons; 369 debug-handshake crossings
+  not yet listed; the banks' scan inputs not yet listed as inserted; and
+  the next states of `dc_rsp_ready` and `rse_cmd_ready`, which differ from
+  the RTL in the `rtl` check and are not yet diagnosed. Each has its row
+  in `signoff/pending`.
 - Flat timing after both trees fails: -291.7 ps of setup at SS in the
   top's own paths and -248.0 ps from the top into the banks, -67.9 ps of
   hold at FF from the top's write data into the banks, and -30.1 ps of
   hold inside each bank on a scan path (runs record r12).
-- Routing, GDS and sign-off of the top; coverage in CI at RTL freeze.
+- Coverage in CI, which waits for RTL freeze.
 - The design synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against
   about 123,000 planned.
 
@@ -137,14 +150,15 @@ Own checks and what they stand in for:
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
 | SLVT share | at most 25% | bank 2.5% in the final layout, top 11.1% after its clock tree | runs 14 and 15 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | run 14, runs record r10 |
-| Core clock, top | 1.111 ns at SS | -130.6 ps after placement, -213.2 ps after the clock tree | run 15, runs record r12 |
-| Hold at FF | met | bank +4.3 ps at sign-off; top +7.1 ps after its clock tree against the bank's views, -67.9 ps in flat timing | runs 14 and 15, runs record r12 |
+| Core clock, top | 1.111 ns at SS | -130.6 ps after placement, -213.2 ps after the clock tree, -803.4 ps at sign-off (route not repaired) | run 15, runs record r12 |
+| Hold at FF | met | bank +4.3 ps at sign-off; top -62.7 ps at sign-off (route not repaired), -67.9 ps in flat timing after the trees | runs 14 and 15, runs records r10 and r12 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
 | Bank sign-off | SIGNOFF PASS | FAIL: seven slews at FF (0.331 ns) and one clock slew at TT (78.7 ps); every other check passes | run 14, runs record r10, [runs/signoff.csv](runs/signoff.csv) |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, routing, LVS, IR drop, clocks, structure, crossings, equiv, rtl | run 15, runs record r12, [runs/signoff.csv](runs/signoff.csv) |
 | Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 6,178 overflow after two rounds, 4,410 after twelve | run 15 |
 | Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
-| Static IR drop | 1% bank, 2% top | bank 0.50%; top not run | run 14 |
+| Static IR drop | 1% bank, 2% top | bank 0.50%; top 5.85% | runs 14 and 15 |
 | Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
 
 ## Using the repository
