@@ -151,11 +151,15 @@ Sign-off of run 15
     FAIL  ir           drop/VDD: 5.8509 % (at most 2), 41 mV at u_rse.g_nat[0].u_nat.u_macro (363.619, 125.856)
     FAIL  clocks       port_skew/func/SS/clk: 0.075777 ns (at most 0.05555), 163 of 3300 port registers over
     FAIL  routing      4 of 41 items passed
+    FAIL  drc          3 of 18 items passed: 1358 M4.S.2, 580 M4.AUX.3, 482 M4.S.1, 324 M5.S.2 and fewer of others
+    FAIL  levels       the bank's report says FAIL
+    SIGNOFF FAIL grf (not signed off): 17 passed
 
-Lock, design, bench, coverage, gatesim, size, placement, macros, grid,
-power, corners, parasitics, SDC, constrained and exceptions pass.
+Lock, design, bench, coverage, mutants, gatesim, size, placement,
+macros, grid, power (129.6 mW), corners, parasitics, SDC, constrained,
+exceptions and goals pass.
 
-Slack, electrical, routing and LVS follow from a route that was neither
+Slack, electrical, routing, DRC and LVS follow from a route that was neither
 repaired nor finished. The others are new work for the top:
 
 * Structure, crossings and equiv are configuration items: the constant

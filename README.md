@@ -72,8 +72,9 @@ Closed:
   gds-grf`). Run 15's GDS holds the four banks' own GDS, and every via
   layer matches the database.
 - The top's sign-off run on that layout passes lock, design, bench,
-  coverage, gatesim, size, placement, macros, grid, power, corners,
-  parasitics, SDC, constrained and exceptions.
+  coverage, mutants, gatesim, size, placement, macros, grid, power
+  (129.6 mW with the banks' views), corners, parasitics, SDC, constrained,
+  exceptions and goals.
 
 Open, each with its row in `signoff/pending`:
 
@@ -95,13 +96,14 @@ Open, each with its row in `signoff/pending`:
   detailed router leaves 27,835 violations (runs record r12).
 - The top's sign-off of run 15 fails: setup -0.803 ns at SS and hold
   -0.075 ns; 3,262 pins over the slew limit; 37 of 41 routing rules and
-  1,163 LVS shorts from the unfinished route; IR drop 5.85% against 2% at
+  1,163 LVS shorts and 15 DRC rules from the unfinished route; IR drop 5.85% against 2% at
   the east NaT SRAM; port register skew 75.8 ps against 55.6 ps; constant
   and unread ports without written reasons; 369 debug-handshake crossings
   not yet listed; the banks' scan inputs not yet listed as inserted; and
   the next states of `dc_rsp_ready` and `rse_cmd_ready`, which differ from
-  the RTL in the `rtl` check and are not yet diagnosed. Each has its row
-  in `signoff/pending`.
+  the RTL in the `rtl` check and are not yet diagnosed. The `levels`
+  check also fails, because the bank's own sign-off fails. Each has its
+  row in `signoff/pending`.
 - Flat timing after both trees fails: -291.7 ps of setup at SS in the
   top's own paths and -248.0 ps from the top into the banks, -67.9 ps of
   hold at FF from the top's write data into the banks, and -30.1 ps of
@@ -155,7 +157,7 @@ Own checks and what they stand in for:
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
 | Bank sign-off | SIGNOFF PASS | FAIL: seven slews at FF (0.331 ns) and one clock slew at TT (78.7 ps); every other check passes | run 14, runs record r10, [runs/signoff.csv](runs/signoff.csv) |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, routing, LVS, IR drop, clocks, structure, crossings, equiv, rtl | run 15, runs record r12, [runs/signoff.csv](runs/signoff.csv) |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, routing, DRC, LVS, IR drop, clocks, structure, crossings, equiv, rtl, levels | run 15, runs record r12, [runs/signoff.csv](runs/signoff.csv) |
 | Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 6,178 overflow after two rounds, 4,410 after twelve | run 15 |
 | Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
 | Static IR drop | 1% bank, 2% top | bank 0.50%; top 5.85% | runs 14 and 15 |
