@@ -26,8 +26,8 @@ under [runs/](runs/), with the run table in [runs/index.rst](runs/index.rst).
 
 The figures below come from commit `937451f` for the bank's layout and
 sign-off (run 14, RTL of `fae5185`) and for the top's placement and clock
-tree (run 15, RTL of `d1abcd0`), from `970f9fd` for the top's global route
-(run 15), and from the runs that the table names. The design is **not
+tree (run 15, RTL of `d1abcd0`), from `970f9fd` for the top's route, GDS
+and sign-off (run 15), and from the runs that the table names. The design is **not
 signed off**. The bank's final layout meets setup and hold at sign-off and
 passes every check but two small electrical ones (seven scan-enable slews
 and one clock slew). The top has been taken once through routing (three
