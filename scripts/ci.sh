@@ -28,9 +28,9 @@ step() {
 # check the tools that every step needs
 step tools bash -c 'for tool in signoff yosys openroad sta verilator iverilog; do command -v $tool >/dev/null || { echo "missing tool: $tool"; exit 1; }; done'
 
-# lock, design and bench at both levels, mutants once the bench passes
-step function_grf_bank signoff run signoff/grf_bank.toml -j $jobs --only lock,design,bench,mutants --out build/ci/function_grf_bank
-step function_grf signoff run signoff/grf.toml -j $jobs --only lock,design,bench,mutants --out build/ci/function_grf
+# lock, design, bench, mutants and coverage at both levels (coverage from RTL freeze on)
+step function_grf_bank signoff run signoff/grf_bank.toml -j $jobs --only lock,design,bench,mutants,coverage --out build/ci/function_grf_bank
+step function_grf signoff run signoff/grf.toml -j $jobs --only lock,design,bench,mutants,coverage --out build/ci/function_grf
 
 # synthesis of both levels, the bank's flow through global placement
 step synthesis make -s synth-grf_bank synth-grf

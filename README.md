@@ -34,7 +34,12 @@ and one clock slew). The top has been taken once through routing (three
 rounds of the detailed router), fill and GDS, and through the full
 sign-off, which fails on timing, slews, routing, LVS shorts, IR drop,
 port skew and four configuration and equivalence items (run 15, runs
-record r12). `make signoff` does not pass. The RTL is not frozen.
+record r12). `make signoff` does not pass.
+
+**RTL freeze**: the RTL of both levels is frozen at commit `fae5185`, the
+RTL that runs 14 and 15 implement. From then on coverage runs in CI at both
+levels, and a change to `rtl/` needs a reason from a report, a review or a
+failing test.
 
 Closed:
 
@@ -108,7 +113,6 @@ Open, each with its row in `signoff/pending`:
   top's own paths and -248.0 ps from the top into the banks, -67.9 ps of
   hold at FF from the top's write data into the banks, and -30.1 ps of
   hold inside each bank on a scan path (runs record r12).
-- Coverage in CI, which waits for RTL freeze.
 - The design synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against
   about 123,000 planned.
 
@@ -174,7 +178,7 @@ installs.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | The test command: lock, design, bench and mutants at both levels, synthesis, the bank flow through placement, the floorplan check, the bank's scan shift, early constraint checks and the four-state check |
+| `.ci/run` | The test command: lock, design, bench, mutants and coverage at both levels, synthesis, the bank flow through placement, the floorplan check, the bank's scan shift, early constraint checks and the four-state check |
 | `make bench` | The testbench on the RTL at both levels, through `signoff` |
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views, or the placed bank's with `PNR_ABSTRACT_STAGE=3_place` |
