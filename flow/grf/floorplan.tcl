@@ -89,7 +89,15 @@ set m6_offset [expr {$spine_y0 - $core_y0 + 1.0}]
 set m6_count [expr {int(($spine_y1 - $spine_y0 - 2.0) / $m6_pitch) + 1}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $m6_offset -number_of_straps $m6_count
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+# Centre an M7 pair on the NaT SRAMs' column, because their own grid's M6
+# stripes reach no other strap
+set nat_ram [lindex [macro_insts $nat_master] 0]
+set nat_x [lindex [dict get [planned_macros] [$nat_ram getName]] 0]
+set nat_width [dbu_to_um [[$nat_ram getMaster] getWidth]]
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set m7_offset [expr {fmod($nat_x + ($nat_width - $m7_pair) / 2 - $core_x0, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [format %.3f $m7_offset]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -105,7 +113,11 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m
 
 define_pdn_grid -name rams -macro -cells $nat_master -voltage_domains CORE \
   -halo [list $nat_halo $nat_halo $nat_halo $nat_halo]
+add_pdn_stripe -grid rams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $nat_m5_pitch -offset 0.3
+add_pdn_stripe -grid rams -layer M6 -width $m6_width -spacing $m6_spacing -pitch $nat_m6_pitch -offset 0.5
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 pdngen
 
 check_supply_pins 1

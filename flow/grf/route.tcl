@@ -35,14 +35,40 @@ proc congestion_table {log} {
   return [lindex $tables end]
 }
 
+# Repair before the global route, on placement estimates with margins for the
+# routed wires. Repair on the global route's own parasitics runs through the
+# incremental router, which searched the 4,260 overflowed edges after every
+# new buffer and had not finished its first pass after 37 minutes (run 16).
+# Run 15 repaired nothing after the tree, and the global route's 2,251 slew
+# and capacitance misses set its final layout's worst paths.
+set route_slew_margin 30
+set route_setup_margin 30
+set route_hold_margin 30
+set cells_before [llength [$block getInsts]]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+apply_dont_use
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 30 -max_utilization 90
+apply_dont_use $slvt_flavour
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization 90
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set repaired [expr {[llength [$block getInsts]] - $cells_before}]
+foreach corner $corners {
+  lassign [corner_slacks $corner] setup tns hold
+  progress route [format "%s after repair on placement estimates: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells added" \
+    $corner $setup $tns $hold $repaired]
+}
+
 # Global route. Each round of congestion repair takes over a minute on this
 # top, so the rounds are capped and the overflow left is reported.
 set congestion_rounds 12
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $congestion_rounds \
   -congestion_report_file $reports_dir/5_route_congestion_markers.rpt
-set log [utl::teeStringEnd]
-set table [congestion_table $log]
+set table [congestion_table [utl::teeStringEnd]]
 set overflow [global_overflow [join $table \n]]
 set file [open $reports_dir/5_route_congestion.rpt w]
 puts $file [join $table \n]
@@ -68,6 +94,7 @@ progress route "$misses slew and capacitance misses at global route"
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 report_stage_timing 5_route_global
+report_placement_summary 5_route_global
 set file [open $reports_dir/5_route_global_summary.rpt a]
 puts $file "5_route_global overflow $overflow"
 puts $file "5_route_global slew and capacitance misses $misses"

@@ -136,7 +136,14 @@ set m8_spacing 0.4
 set m8_pitch 21.6
 set m9_width 1.6
 set m9_spacing 0.4
-set m9_pitch 21.6
+# M9 feeds the block. At a 21.6 um pitch the east end lay 14 um beyond the
+# last strap, and its cells read 3% of drop in run 15.
+set m9_pitch 10.8
+# The NaT SRAMs are 5.5 um wide, so the core's M5 straps cross each with one
+# strap a rail, and its single M5-M6 via read 41 mV in run 15. Their own grid
+# adds fine M5 and M6 stripes over them.
+set nat_m5_pitch 1.08
+set nat_m6_pitch 2.16
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 # The platform gives M8 and M9 no resistance; values of the extraction rules
@@ -188,9 +195,11 @@ proc check_spare_layer {table} {
   error "no $::spare_layer line in $table"
 }
 
-# Placement and repair. At 0.65 the placer left 5% less wire in the spine
-# than at 0.5.
-set place_density 0.65
+# Placement and repair. At 0.65 the placer packed the spine's 8,030 um2 of
+# cells into the south half of its 22,000 um2 of rows, and detailed routing
+# left 27,835 violations there on M2 to M4 (run 15). At 0.42 the cells spread
+# over nine tenths of the rows.
+set place_density 0.42
 # Routability mode diverged here (GPL-0305) with the rows in the spine alone
 set place_options {}
 set setup_target -56.0
