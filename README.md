@@ -182,7 +182,7 @@ installs.
 | `make bench` | The testbench on the RTL at both levels, through `signoff` |
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views, or the placed bank's with `PNR_ABSTRACT_STAGE=3_place` |
-| `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, fill, extraction and GDS |
+| `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, the scan-enable ECO that keeps the other wires, fill, extraction and GDS |
 | `make cts-grf route-grf final-grf gds-grf` | The top's clock tree on the bank's views, global and detailed routing (`PNR_ROUTE_ROUNDS` caps the detailed router's rounds), fill, extraction and GDS with the bank's layout merged in |
 | `make scan-shift-grf_bank` | Shift through the bank's chains in simulation |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` by default) |
