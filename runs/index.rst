@@ -262,3 +262,58 @@ record of each run is in the file that the last column names.
      - 27,835 router violations
      - 8,148 (cells)
      - ``r12_top_first_route.rst``
+   * - 16
+     - ``c633407``
+     - ``grf``
+     - placement (density 0.42)
+     - -142.7
+     - -56,709
+     - -42.4
+     - 5,648
+     - not run
+     - 8,128 (cells)
+     - ``r13_top_spread_and_repair.rst``
+   * - 16
+     - ``c633407``
+     - ``grf``
+     - clock tree
+     - -224.5
+     - -204,890
+     - +7.9
+     - not run
+     - not run
+     - 8,242 (cells)
+     - ``r13_top_spread_and_repair.rst``
+   * - 16
+     - ``c633407``
+     - ``grf``
+     - repair on placement estimates, global route
+     - -457.0
+     - -341,641
+     - -28.2
+     - 5,969
+     - not run
+     - 8,581 (cells)
+     - ``r13_top_spread_and_repair.rst``
+   * - 16
+     - ``c633407``
+     - ``grf``
+     - detailed route (8 rounds), final, GDS
+     - -543.2
+     - -428,990
+     - -32.6
+     - not run
+     - 401 router violations
+     - 8,520 (cells)
+     - ``r13_top_spread_and_repair.rst``
+   * - 17
+     - ``b50b05b``
+     - ``grf_bank``
+     - scan-enable ECO on run 14's route, final, GDS
+     - +0.6
+     - 0
+     - +4.3
+     - not run
+     - 0
+     - 6,513
+     - ``r14_bank_scan_enable_eco.rst``

@@ -4,19 +4,19 @@ grf,bench_read_latency_cycles,4
 grf,bench_read_ops_per_cycle,12
 grf,bench_spill_cycles_96,24
 grf,bench_write_ops_per_cycle,8
-grf,cell_area_um2,8086.96
+grf,cell_area_um2,8519.98
 grf,core_area_um2,86926
 grf,die_area_um2,87574.6
 grf,excepted_endpoints,888
 grf,exceptions,6
-grf,hold_slack_ns,-0.075103
+grf,hold_slack_ns,-0.03447
 grf,max_delays_ns,1
 grf,period_ns,1.111
-grf,power_mw,129.597
-grf,setup_slack_ns,-0.803393
+grf,power_mw,130.519
+grf,setup_slack_ns,-0.543217
 grf,synth_cells,49189
 grf,timed_endpoints,21026
-grf,wire_length_um,1.2653e+06
+grf,wire_length_um,1.26886e+06
 grf_bank,bench_cycles,486
 grf_bank,bench_read_latency_cycles,4
 grf_bank,bench_read_ops_per_cycle,12

@@ -25,19 +25,19 @@ under [runs/](runs/), with the run table in [runs/index.rst](runs/index.rst).
 ## Status
 
 The figures below come from commit `937451f` for the bank's layout and
-sign-off (run 14, RTL of `fae5185`) and for the top's placement and clock
-tree (run 15, RTL of `d1abcd0`), from `970f9fd` for the top's route, GDS
-and sign-off (run 15), and from the runs that the table names. The design is **not
-signed off**. The bank's final layout meets setup and hold at sign-off and
-passes every check but two small electrical ones (seven scan-enable slews
-and one clock slew). The top has been taken once through routing (three
-rounds of the detailed router), fill and GDS, and through the full
-sign-off, which fails on timing, slews, routing, LVS shorts, IR drop,
-port skew and four configuration and equivalence items (run 15, runs
-record r12). `make signoff` does not pass.
+sign-off (run 14), from `b50b05b` for the bank's scan-enable ECO (run 17,
+in a build folder of its own), and from `c633407` for the top's layout and
+sign-off (run 16), all on the RTL of `fae5185`, and from the runs that the
+table names. The design is **not signed off**. The bank passes every
+sign-off check but one clock slew (78.7 ps against 60 ps at one flop). The
+top has been taken through placement, clock tree, repair, global and
+detailed routing (eight rounds, 401 router violations left), fill and GDS,
+and through the full sign-off, which fails on timing, slews, routing, DRC,
+39 LVS shorts, IR drop (2.71% against 2%), port skew and the bank's own
+verdict (run 16, runs record r13). `make signoff` does not pass.
 
 **RTL freeze**: the RTL of both levels is frozen at commit `fae5185`, the
-RTL that runs 14 and 15 implement. From then on coverage runs in CI at both
+RTL that runs 14 to 17 implement. From then on coverage runs in CI at both
 levels, and a change to `rtl/` needs a reason from a report, a review or a
 failing test.
 
@@ -50,7 +50,7 @@ Closed:
   reaches 99.8% of lines and 98.7% of branches at the top and 100% of both
   in the bank (`--only coverage`, commit `eb465f9`).
   [runs/signoff_checks.csv](runs/signoff_checks.csv) lists each check of
-  those runs.
+  those runs. Coverage runs in CI from RTL freeze on.
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
 - The bank meets the placement target: +0.3 ps at SS with FF hold +9.8 ps
@@ -58,61 +58,57 @@ Closed:
 - The bank routes clean (no router marker) and its final layout meets
   setup at every corner and mode (+0.8 ps at SS) and hold at every corner
   (+4.3 ps at FF), read by the sign-off command (run 14, runs record r10).
+- The bank's scan-enable ECO (`make fix-grf_bank`) splits the net whose
+  loads were over the slew limit and reroutes only the nets it touched.
+  Run 17 routes clean with timing unchanged, and its sign-off passes every
+  check but the one clock slew: 26 checks pass, electrical among them
+  (runs record r14).
 - The bank has a GDS, whose via cuts match the database, and views (LEF,
   Liberty at SS, FF and TT, each written in a session of its own) from its
   final database.
-- The sign-off command, run in full on run 14's final layout, passes lock,
-  design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, routing, DRC (on the 36 of 153
-  windows that the deck samples), LVS (traced, since the kit has no LVS
-  deck), power (22.5 mW), IR drop (0.50% against 1%), corners,
-  parasitics, slack, SDC, constrained and exceptions. Its figures are in
-  [runs/signoff.csv](runs/signoff.csv), which `signoff run --record`
-  writes.
 - Scan shifts end to end in simulation at both levels: the bank's eight
   chains (`make scan-shift-grf_bank`) and the top's nine chains through
   the four banks' own netlists (`make scan-shift-grf`, run 15's placement,
   runs record r12).
 - The top has route, final and GDS stages (`make route-grf final-grf
-  gds-grf`). Run 15's GDS holds the four banks' own GDS, and every via
+  gds-grf`). Run 16's GDS holds the four banks' own GDS, and every via
   layer matches the database.
-- The top's sign-off run on that layout passes lock, design, bench,
-  coverage, mutants, gatesim, size, placement, macros, grid, power
-  (129.6 mW with the banks' views), corners, parasitics, SDC, constrained,
-  exceptions and goals.
+- The top's sign-off of run 16 passes lock, size, placement, structure,
+  grid, design, crossings, equiv, bench, coverage, macros, gatesim,
+  parasitics, corners, power, rtl, exceptions, constrained and SDC. The
+  constant and unread ports have written reasons, the debug handshake's
+  crossings are listed, the first bank's stitched scan inputs are listed
+  as inserted, and the cache link's state machine, which synthesis
+  recodes one-hot, is listed as such (runs record r13).
 
 Open, each with its row in `signoff/pending`:
 
-- The bank's sign-off fails on seven pins over the 0.32 ns slew at FF
-  (worst 0.331 ns), all on the scan-enable tree that repair built, and
-  on one clock pin at 78.7 ps against 60 ps at TT. A trial ECO with wider
-  margins and larger clock leaves, routed afresh, came out worse (runs
-  record r10); the nets need a repair that keeps the other wires.
-- The top misses the placement target: -130.6 ps at SS (run 15), from
-  the result inputs through the router's count of results for each bank
-  into the stall register copies. A trial that counts in a tree and keeps
-  part of the copies beside the result ports took that path from -169.1
-  to -84.5 ps on other views, but made TNS and `rse_cmd_ready` worse, and
-  was not landed (runs record r11).
-- The top's clock tree misses setup by 213.2 ps at SS, with hold met at
-  both corners (run 15). Its global route overflows by 4,410, 3,274 of it
-  on M6 over the banks, and reads -598.5 ps of setup, because the route
-  stage does not yet repair on the global route. After three rounds the
-  detailed router leaves 27,835 violations (runs record r12).
-- The top's sign-off of run 15 fails: setup -0.803 ns at SS and hold
-  -0.075 ns; 3,262 pins over the slew limit; 37 of 41 routing rules and
-  1,163 LVS shorts and 15 DRC rules from the unfinished route; IR drop 5.85% against 2% at
-  the east NaT SRAM; port register skew 75.8 ps against 55.6 ps; constant
-  and unread ports without written reasons; 369 debug-handshake crossings
-  not yet listed; the banks' scan inputs not yet listed as inserted; and
-  the next states of `dc_rsp_ready` and `rse_cmd_ready`, which differ from
-  the RTL in the `rtl` check and are not yet diagnosed. The `levels`
-  check also fails, because the bank's own sign-off fails. Each has its
-  row in `signoff/pending`.
+- The bank's sign-off fails on one clock pin at 78.7 ps against 60 ps at
+  TT, 31 um from its leaf buffer. A faster leaf flavour gives 73.6 ps, and
+  a buffer of its own moves the flop's clock against the bank's worst hold
+  path, so the two need mending together (runs record r14).
+- The top misses the placement target: -142.7 ps at SS (run 16), from the
+  result inputs through the router's count of results for each bank into
+  the stall register copies. A trial that counts in a tree and keeps part
+  of the copies beside the result ports took that path from -169.1 to
+  -84.5 ps on other views, but made TNS and `rse_cmd_ready` worse, and was
+  not landed (runs record r11).
+- The top's final layout (run 16) misses setup by 543 ps at SS and hold by
+  34 ps. Its repair runs on placement estimates only, because repair on
+  the global route's own parasitics, through the incremental router, did
+  not finish with the route's 4,260 overflowed edges. The global route
+  then leaves 547 slew and capacitance misses and 5,969 overflow, 4,748 of
+  it on M6 over the banks (runs record r13).
+- The top's sign-off of run 16 also fails on 1,044 slews (the worst on a
+  tie-low net that one cell drives across the die), 414 routing markers (25 of 29 rule items), four deck rules (15 markers on the 178 of 888 windows that the deck samples),
+  39 LVS shorts from the 401 router violations, IR drop of 2.71% on VDD at
+  the east NaT SRAM and 2.45% on VSS at a bank against 2%, port register
+  skew of 76.6 ps against 55.6 ps (32 of 3,300 registers), five hclk clock
+  pins at 60.8 ps against 60 ps, and the bank's own verdict (`levels`).
 - Flat timing after both trees fails: -291.7 ps of setup at SS in the
   top's own paths and -248.0 ps from the top into the banks, -67.9 ps of
   hold at FF from the top's write data into the banks, and -30.1 ps of
-  hold inside each bank on a scan path (runs record r12).
+  hold inside each bank on a scan path (runs 14 and 15, runs record r12).
 - The design synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against
   about 123,000 planned.
 
@@ -136,7 +132,11 @@ Own checks and what they stand in for:
   capacitance misses need new cells, because rerouting only the touched
   nets through an incremental global route failed on this bank (runs
   record r07). Such a reroute moves other nets, so its slack can come out
-  worse than before it.
+  worse than before it. The later scan-enable ECO (`5_fix`) keeps every
+  other wire, and it mends data slews only (runs record r14).
+- The top's route stage repairs on placement estimates with margins, not
+  on the global route's parasitics, because the incremental router did not
+  finish there (runs record r13).
 - One mutant survives at each level. At the bank, `load` of a read port
   stuck at 1 only reloads R3 with its own value. At the top, `state_d[2]`
   of the RSE stuck at 0 moves `rse_cmd_ready` and the start of background
@@ -154,17 +154,17 @@ Own checks and what they stand in for:
 | Read latency | at most 4 cycles | 4 | bench `test=workload` |
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload` |
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
-| SLVT share | at most 25% | bank 2.5% in the final layout, top 11.1% after its clock tree | runs 14 and 15 |
+| SLVT share | at most 25% | bank 2.5% in the final layout, top 8.8% after its route | runs 14 and 16 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | run 14, runs record r10 |
-| Core clock, top | 1.111 ns at SS | -130.6 ps after placement, -213.2 ps after the clock tree, -803.4 ps at sign-off (route not repaired) | run 15, runs record r12 |
-| Hold at FF | met | bank +4.3 ps at sign-off; top -62.7 ps at sign-off (route not repaired), -67.9 ps in flat timing after the trees | runs 14 and 15, runs records r10 and r12 |
+| Core clock, top | 1.111 ns at SS | -142.7 ps after placement, -224.5 ps after the clock tree, -543.2 ps at sign-off | run 16, runs record r13 |
+| Hold at FF | met | bank +4.3 ps at sign-off; top -32.6 ps at sign-off, -67.9 ps in flat timing after the trees (run 15) | runs 14 to 16, runs records r10, r12 and r13 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
-| Bank sign-off | SIGNOFF PASS | FAIL: seven slews at FF (0.331 ns) and one clock slew at TT (78.7 ps); every other check passes | run 14, runs record r10, [runs/signoff.csv](runs/signoff.csv) |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, routing, DRC, LVS, IR drop, clocks, structure, crossings, equiv, rtl, levels | run 15, runs record r12, [runs/signoff.csv](runs/signoff.csv) |
-| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 6,178 overflow after two rounds, 4,410 after twelve | run 15 |
+| Bank sign-off | SIGNOFF PASS | FAIL: one clock slew at TT (78.7 ps); every other check passes | run 17, runs record r14; run 14 in [runs/signoff.csv](runs/signoff.csv) |
+| Top sign-off | SIGNOFF PASS | OPEN: slack, electrical, routing, DRC, LVS (39 shorts), IR drop, clocks, levels; 21 checks pass | run 16, runs record r13, [runs/signoff.csv](runs/signoff.csv) |
+| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 5,648 overflow after two rounds, 5,969 after twelve with the repair cells; 401 router violations after eight rounds | run 16 |
 | Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
-| Static IR drop | 1% bank, 2% top | bank 0.50%; top 5.85% | runs 14 and 15 |
+| Static IR drop | 1% bank, 2% top | bank 0.50%; top 2.71% (VDD), 2.45% (VSS) | runs 14 and 16 |
 | Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
 
 ## Using the repository
@@ -190,7 +190,7 @@ installs.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` |
 | `make model` | The Murphi models (outside CI) |
 
-The bank's OpenROAD stages run on eight threads, since a run repeats exactly only at a fixed count. The top's count is `PNR_THREADS` (eight by default; run 15 used six).
+The bank's OpenROAD stages run on eight threads, and its scan-enable ECO on four, since a run repeats exactly only at a fixed count. The top's count is `PNR_THREADS` (eight by default; run 16 used eight).
 
 `build/` is where every stage writes. A stage is redone when the content of
 its inputs changes. Keep `build/` outside the checkout if you like, as a link
