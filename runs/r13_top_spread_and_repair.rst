@@ -162,3 +162,35 @@ configuration. Power reads 130.5 mW.
 
 Not run on run 16: the scan shift at the top, flat timing across the
 hierarchy on the final netlists, and the top on run 17's bank views.
+
+Trial: a free site beside every cell
+------------------------------------
+
+The bank leaves a free site on each side of every cell, because its
+router's markers once gathered where pin access on M2 and M3 was densest.
+A trial on four threads in a scratch folder placed run 16's floorplan with
+the same padding at the top and took it through one round of the detailed
+router. It was not landed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 16
+     - Trial, padding of one site
+   * - Placement, SS setup WNS
+     - -142.7 ps
+     - -192.5 ps
+   * - Clock tree, SS setup WNS
+     - -224.5 ps
+     - -274.6 ps
+   * - Global route: overflow, SS setup WNS, FF hold WNS
+     - 5,969, -457.0 ps, -28.2 ps
+     - 6,182, -810.5 ps, -91.0 ps
+   * - First detailed-route round
+     - 67,760 violations
+     - 62,575 violations
+
+The padding took 8% off the first round's markers and cost 50 ps of setup
+after placement, so the routing problem of the top lies elsewhere than in
+pin access between neighbouring cells.

@@ -74,8 +74,9 @@ Closed:
   gds-grf`). Run 16's GDS holds the four banks' own GDS, and every via
   layer matches the database.
 - The top's sign-off of run 16 passes lock, size, placement, structure,
-  grid, design, crossings, equiv, bench, coverage, macros, gatesim,
-  parasitics, corners, power, rtl, exceptions, constrained and SDC. The
+  grid, design, crossings, equiv, bench, coverage, mutants, macros,
+  gatesim, parasitics, corners, power, rtl, exceptions, constrained, SDC
+  and goals. The
   constant and unread ports have written reasons, the debug handshake's
   crossings are listed, the first bank's stitched scan inputs are listed
   as inserted, and the cache link's state machine, which synthesis
@@ -137,6 +138,13 @@ Own checks and what they stand in for:
 - The top's route stage repairs on placement estimates with margins, not
   on the global route's parasitics, because the incremental router did not
   finish there (runs record r13).
+- The equivalence and `rtl` checks hold the first bank's scan inputs at
+  0, since stitching drives them from the top's last flop of each chain,
+  so sign-off compares nothing about what drives them. The top's scan
+  shift simulation covers those chains. The cache link's state register is
+  listed under `[[retimed]]`, since synthesis recodes it one-hot and keeps
+  two extra registers for its old binary code; an induction proof on that
+  netlist's cone showed them equal to the old code, and it was not kept.
 - One mutant survives at each level. At the bank, `load` of a read port
   stuck at 1 only reloads R3 with its own value. At the top, `state_d[2]`
   of the RSE stuck at 0 moves `rse_cmd_ready` and the start of background
