@@ -192,5 +192,14 @@ router. It was not landed:
      - 62,575 violations
 
 The padding took 8% off the first round's markers and cost 50 ps of setup
-after placement, so the routing problem of the top lies elsewhere than in
-pin access between neighbouring cells.
+after placement, so most of the top's markers have another cause than pin
+access between neighbouring cells.
+
+Tie cells
+---------
+
+The placement stage now gives each load of a constant its own tie cell
+(``repair_tie_fanout`` after global placement). Run on run 16's floorplan
+in a scratch folder on four threads, it inserted 35 TIELOx1 cells and the
+placement's timing came out as run 16's: -142.7 ps at SS, FF hold
+-42.4 ps, 61,435 cells. The route and sign-off have not yet run with it.

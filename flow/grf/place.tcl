@@ -127,6 +127,15 @@ check_constrained
 check_macro_places [planned_macros]
 check_supply_pins 1
 
+# Give each load of a constant its own tie cell. Synthesis leaves one
+# TIELOx1 that drove dc_req_addr[2:0] and the router's pick buffers across
+# the die at 2.4 ns of slew in run 16, and repair leaves tie nets alone.
+foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 0.5 $port
+}
+global_connect
+estimate_parasitics -placement
+
 # Buffer the ports, then repair slew, capacitance and fanout
 buffer_ports
 repair_design

@@ -101,7 +101,9 @@ Open, each with its row in `signoff/pending`:
   then leaves 547 slew and capacitance misses and 5,969 overflow, 4,748 of
   it on M6 over the banks (runs record r13).
 - The top's sign-off of run 16 also fails on 1,044 slews (the worst on a
-  tie-low net that one cell drives across the die), 414 routing markers (25 of 29 rule items), four deck rules (15 markers on the 178 of 888 windows that the deck samples),
+  tie-low net that one cell drives across the die; the placement stage now
+  gives each load its own tie cell, not yet run through route and
+  sign-off), 414 routing markers (25 of 29 rule items), four deck rules (15 markers on the 178 of 888 windows that the deck samples),
   39 LVS shorts from the 401 router violations, IR drop of 2.71% on VDD at
   the east NaT SRAM and 2.45% on VSS at a bank against 2%, port register
   skew of 76.6 ps against 55.6 ps (32 of 3,300 registers), five hclk clock
