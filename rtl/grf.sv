@@ -75,11 +75,23 @@ module grf #(
 
   assign reset = !rst_q;
 
-  logic router_held_next;
+  logic router_held_set;
+  logic router_held_open;
+  logic router_crowded;
   logic rse_busy_next;
   logic dbg_busy_next;
+  logic stall_set;
 
-  assign stall_next = !rst_n || reset || router_held_next || rse_busy_next || dbg_busy_next;
+  // The router's count of the late results enters the stall in the last
+  // gate, on its fast input.
+  assign stall_set = !rst_n || reset || router_held_set || rse_busy_next || dbg_busy_next;
+
+  AO21x2_ASAP7_75t_L u_stall_next (
+    .A1 (router_held_open),
+    .A2 (router_crowded),
+    .B  (stall_set),
+    .Y  (stall_next)
+  );
 
   // The stall register is copied for the port, each bank's hold pin, each
   // byte group of the operands, the issue stage and the other spine logic,
@@ -182,7 +194,9 @@ module grf #(
     .bank_wr_be   (router_wr_be),
     .bank_wr_data (router_wr_data),
     .bank_wr_nat  (router_wr_nat),
-    .held_next    (router_held_next),
+    .held_set     (router_held_set),
+    .held_open    (router_held_open),
+    .crowded      (router_crowded),
     .pending      (wb_pending),
     .pending_next (wb_pending_next),
     .clear_after  (wb_clear_after)

@@ -33,8 +33,11 @@ module grf_router #(
   output logic [3:0][1:0][63:0]             bank_wr_data,
   output logic [3:0][1:0]                   bank_wr_nat,
 
-  // status
-  output logic                              held_next,
+  // status; the hold flag of the next cycle is held_set, or held_open
+  // with crowded, the late count
+  output logic                              held_set,
+  output logic                              held_open,
+  output logic                              crowded,
   output logic                              pending,
   output logic                              pending_next,
   output logic                              clear_after
@@ -42,21 +45,23 @@ module grf_router #(
 
   localparam int LAST = WB_STAGES - 1;
 
-  // check whether three or more bits are set
+  // check whether three or more bits are set, in a tree of pairs and quads
   function automatic logic three_or_more(input logic [7:0] bits);
-    logic [1:0][3:0] half;
-    logic [1:0]      one;
-    logic [1:0]      two;
-    logic [1:0]      three;
-    half = bits;
-    for (int h = 0; h < 2; h++) begin
-      one[h] = half[h] != 4'd0;
-      two[h] = (half[h][0] && half[h][1]) || (half[h][0] && half[h][2]) || (half[h][0] && half[h][3])
-            || (half[h][1] && half[h][2]) || (half[h][1] && half[h][3]) || (half[h][2] && half[h][3]);
-      three[h] = (half[h][0] && half[h][1] && half[h][2]) || (half[h][0] && half[h][1] && half[h][3])
-              || (half[h][0] && half[h][2] && half[h][3]) || (half[h][1] && half[h][2] && half[h][3]);
+    logic [3:0] pair_any;
+    logic [3:0] pair_both;
+    logic [1:0] quad_one;
+    logic [1:0] quad_two;
+    logic [1:0] quad_three;
+    for (int p = 0; p < 4; p++) begin
+      pair_any[p] = bits[2 * p] || bits[2 * p + 1];
+      pair_both[p] = bits[2 * p] && bits[2 * p + 1];
     end
-    three_or_more = three[0] || three[1] || (two[0] && one[1]) || (one[0] && two[1]);
+    for (int q = 0; q < 2; q++) begin
+      quad_one[q] = pair_any[2 * q] || pair_any[2 * q + 1];
+      quad_two[q] = pair_both[2 * q] || pair_both[2 * q + 1] || (pair_any[2 * q] && pair_any[2 * q + 1]);
+      quad_three[q] = (pair_both[2 * q] && pair_any[2 * q + 1]) || (pair_any[2 * q] && pair_both[2 * q + 1]);
+    end
+    three_or_more = quad_three[0] || quad_three[1] || (quad_two[0] && quad_one[1]) || (quad_one[0] && quad_two[1]);
   endfunction
 
   // check whether two or more bits are set
@@ -158,8 +163,8 @@ module grf_router #(
   logic                last_held;
   logic [9:0]          held_copy;
   logic                drain;
-  logic                feed_held;
   logic                stay_held;
+  logic                held_next;
 
   assign drain = !last_held;
 
@@ -184,7 +189,13 @@ module grf_router #(
   // accept out and the write enables apply it, so that the late reset input
   // stays off the wide data selects.
   if (WB_STAGES == 1) begin : g_feed_input
-    logic [3:0][7:0] bank_take;
+    logic [7:0]      pick_valid;
+    logic [7:0]      pick_pred;
+    logic [7:0][1:0] pick_bank;
+    logic [7:0]      count_valid;
+    logic [7:0]      count_pred;
+    logic [7:0][1:0] count_bank;
+    logic [3:0][7:0] count_take;
     logic [3:0]      bank_crowded;
 
     assign feed_num = wb_num;
@@ -192,32 +203,92 @@ module grf_router #(
     assign feed_data = wb_data;
     assign feed_nat = wb_nat;
 
-    // count the results of each bank, with accept applied last
+    // The count and the picks take copies of the result inputs of their
+    // own, so that neither shares its bank decode with the other logic.
+    for (genvar j = 0; j < 8; j++) begin : g_count_input
+      BUFx2_ASAP7_75t_L u_valid (
+        .A (wb_valid[j]),
+        .Y (count_valid[j])
+      );
+
+      BUFx2_ASAP7_75t_L u_pred (
+        .A (wb_pred[j]),
+        .Y (count_pred[j])
+      );
+
+      for (genvar k = 0; k < 2; k++) begin : g_bank
+        BUFx2_ASAP7_75t_L u_bank (
+          .A (wb_num[j][k]),
+          .Y (count_bank[j][k])
+        );
+      end
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_pick_input
+      BUFx2_ASAP7_75t_L u_valid (
+        .A (wb_valid[j]),
+        .Y (pick_valid[j])
+      );
+
+      BUFx2_ASAP7_75t_L u_pred (
+        .A (wb_pred[j]),
+        .Y (pick_pred[j])
+      );
+
+      for (genvar k = 0; k < 2; k++) begin : g_bank
+        BUFx2_ASAP7_75t_L u_bank (
+          .A (wb_num[j][k]),
+          .Y (pick_bank[j][k])
+        );
+      end
+    end
+
+    // count the results of each bank
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         for (int j = 0; j < 8; j++) begin
-          bank_take[b][j] = wb_valid[j] && wb_num[j][1:0] == 2'(b) && wb_pred[j];
+          count_take[b][j] = count_valid[j] && count_pred[j] && count_bank[j] == 2'(b);
         end
-        bank_crowded[b] = three_or_more(bank_take[b]);
+        bank_crowded[b] = three_or_more(count_take[b]);
       end
     end
 
     // The results arrive late, so the first and second result of each bank
-    // are found from the lower slots of that bank, not from in_rank.
+    // are found from the lower slots of that bank, not from in_rank. The
+    // keep attribute holds the decode and the two counts of lower slots
+    // apart, so that mapping keeps the picks shallow.
+    (* keep *) logic [3:0][7:0] pick_take;
+    (* keep *) logic [3:0][7:0] below_one;
+    (* keep *) logic [3:0][7:0] below_two;
+
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         for (int j = 0; j < 8; j++) begin
           logic [7:0] below;
-          below = bank_take[b] & 8'((1 << j) - 1);
-          feed_pick[b][0][j] = bank_take[b][j] && below == 8'd0;
-          feed_pick[b][1][j] = bank_take[b][j] && below != 8'd0 && !two_or_more(below);
+          pick_take[b][j] = pick_valid[j] && pick_pred[j] && pick_bank[j] == 2'(b);
+          below = pick_take[b] & 8'((1 << j) - 1);
+          below_one[b][j] = below != 8'd0;
+          below_two[b][j] = two_or_more(below);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        for (int j = 0; j < 8; j++) begin
+          feed_pick[b][0][j] = pick_take[b][j] && !below_one[b][j];
+          feed_pick[b][1][j] = pick_take[b][j] && below_one[b][j] && !below_two[b][j];
         end
       end
     end
 
     assign feed_open = accept;
-    assign feed_held = accept && bank_crowded != 4'd0;
+    assign held_set = last_held && stay_held;
+    assign held_open = !last_held && accept;
+    assign crowded = bank_crowded != 4'd0;
   end else begin : g_feed_stage
+    logic feed_held;
+
     assign feed_num = wbq_num[LAST - 1];
     assign feed_be = wbq_be[LAST - 1];
     assign feed_data = wbq_data[LAST - 1];
@@ -242,9 +313,19 @@ module grf_router #(
     end
 
     assign feed_open = 1'b1;
+    assign held_set = drain ? feed_held : stay_held;
+    assign held_open = 1'b0;
+    assign crowded = 1'b0;
   end
 
-  assign held_next = drain ? feed_held : stay_held;
+  // End the hold flag in a gate of its own with the count on the late
+  // input, so that mapping keeps the flops' terms ahead of the count.
+  AO21x2_ASAP7_75t_L u_held (
+    .A1 (held_open),
+    .A2 (crowded),
+    .B  (held_set),
+    .Y  (held_next)
+  );
 
   // stage valid bits after this cycle
   logic [WB_STAGES-1:0][7:0] valid_next;

@@ -222,7 +222,12 @@ module grf_rse (
   assign cmd_fill = rse_cmd_op == 2'd1;
   assign cmd_load = rse_cmd_op[1];
   assign count_clip = (rse_cmd_count > 7'd96) ? 7'd96 : rse_cmd_count;
-  assign accept = rse_cmd_valid && ready_q && rst_n;
+  // The handshakes leave rst_n out inside, since kill clears every register
+  // that they steer. The pin then meets only the last gate of each flop.
+  logic cmd_take;
+
+  assign cmd_take = rse_cmd_valid && ready_q;
+  assign accept = cmd_take && rst_n;
 
   // The command inputs arrive late, so only short compares follow them.
   // Note that bsp is never below ondie.
@@ -231,14 +236,14 @@ module grf_rse (
   assign all_on_die = bsp_q == 32'(ondie_q);
   assign free_slots = 12'd2048 - ondie_q;
   assign count_req = (cmd_fill && bsp_small && bsp_q[6:0] < count_clip) ? bsp_q[6:0] : count_clip;
-  assign accept_move = accept && !cmd_load && rse_cmd_count != 7'd0 && !(cmd_fill && bsp_empty);
+  assign accept_move = cmd_take && !cmd_load && rse_cmd_count != 7'd0 && !(cmd_fill && bsp_empty);
   // The clipped count is below 128, so only the low bits of the slot
   // counts meet the late count.
   assign room_new = cmd_fill ? (ondie_q[11:7] != 5'd0 || count_clip <= ondie_q[6:0] || all_on_die)
                              : (free_slots[11:7] != 5'd0 || count_clip <= free_slots[6:0]);
   assign room_wait = op_fill_q ? ondie_q >= 12'(left_q) : 13'(ondie_q) + 13'(left_q) <= 13'd2048;
   assign start = (accept_move && room_new) || (state_q == CMD_WAIT && link_empty && room_wait);
-  assign fill_now = accept ? cmd_fill : op_fill_q;
+  assign fill_now = cmd_take ? cmd_fill : op_fill_q;
   assign group_count = (left_q > 7'd4) ? 3'd4 : left_q[2:0];
   assign group_last = left_q <= 7'd4;
 
@@ -272,7 +277,7 @@ module grf_rse (
   // accepted, skip the late command inputs.
   assign group_keep = (state_q == CMD_WAIT && link_empty && room_wait) || (group_q && !(fire && group_last));
   assign group_d = (accept_move && room_new) || group_keep;
-  assign left_d = accept ? count_req : fire ? left_q - 7'(group_count) : left_q;
+  assign left_d = cmd_take ? count_req : fire ? left_q - 7'(group_count) : left_q;
 
   always_ff @(posedge clk) begin
     if (kill) begin
@@ -355,7 +360,7 @@ module grf_rse (
   // The first owner read of a spill takes all four banks, because its
   // count arrives late. A read of a bank outside the group is not used.
   always_comb begin
-    if (accept)
+    if (cmd_take)
       own_rd_d = (rse_cmd_op == 2'd0) ? 4'hf : 4'h0;
     else if (group_keep && !op_fill_q)
       own_rd_d = next_active;
@@ -512,7 +517,7 @@ module grf_rse (
   link_state_t link_q;
   link_state_t link_d;
 
-  assign req_taken = req_valid_q && dc_req_ready && rst_n;
+  assign req_taken = req_valid_q && dc_req_ready;
   assign evict_take = req_taken && req_write_q;
   assign evict_take_slot = evict_take && !req_collection_q;
 
@@ -671,7 +676,7 @@ module grf_rse (
 
   assign refill_want = (background && ondie_q < 12'd96 && bottom_dword_q != 33'd0) || (state_q == CMD_WAIT && op_fill_q && ondie_q < 12'(left_q));
   assign refill_start = link_q == LINK_IDLE && evict_empty && (refill_want || stale_fetch);
-  assign rsp_take = dc_rsp_valid && rsp_ready_q && rst_n;
+  assign rsp_take = dc_rsp_valid && rsp_ready_q;
   assign collect_take = rsp_take && link_collection_q;
   assign refill_done = rsp_take && !link_collection_q;
   assign refill_collection = collection_prev(bottom_collection_q);
@@ -1024,9 +1029,9 @@ module grf_rse (
       sram_ce_d[refill_lo[1:0]] = 1'b1;
       sram_we_d[refill_lo[1:0]] = 1'b1;
       sram_refill_d[refill_lo[1:0]] = 1'b1;
-    end else if (accept && cmd_fill) begin
+    end else if (cmd_take && cmd_fill) begin
       sram_ce_d = 4'hf;
-    end else if (group_keep && op_fill_q && !accept) begin
+    end else if (group_keep && op_fill_q && !cmd_take) begin
       sram_ce_d = next_active;
     end else if (issue_slot) begin
       sram_ce_d[walk_lo[1:0]] = 1'b1;
@@ -1122,7 +1127,7 @@ module grf_rse (
   assign convert_collection = {bottom_collection_q, 1'b0} + (convert_over63 ? 8'd3 : 8'd0);
 
   always_ff @(posedge clk) begin
-    if (kill || (accept && cmd_load)) begin
+    if (kill || (cmd_take && cmd_load)) begin
       bsp_q <= '0;
       ondie_q <= '0;
       top_mod96_q <= '0;
@@ -1180,7 +1185,7 @@ module grf_rse (
   always_ff @(posedge clk) begin
     if (kill)
       base_q <= '0;
-    else if (accept && cmd_load)
+    else if (cmd_take && cmd_load)
       base_q <= {rse_cmd_addr[63:3], 3'd0};
     else if (state_we && state_sel == 2'd2)
       base_q[31:0] <= {state_wdata[31:3], 3'd0};
@@ -1209,8 +1214,20 @@ module grf_rse (
 
   assign ready_next = !kill && !dbg_busy && state_d == CMD_IDLE && link_empty_next && !convert_d;
 
+  // End the ready in a gate of its own, since stall_next comes late.
+  logic ready_block;
+  logic ready_d;
+
+  assign ready_block = !ready_next;
+
+  NOR2x2_ASAP7_75t_L u_ready (
+    .A (ready_block),
+    .B (stall_next),
+    .Y (ready_d)
+  );
+
   always_ff @(posedge clk) begin
-    ready_q <= ready_next && !stall_next;
+    ready_q <= ready_d;
   end
 
   assign rse_cmd_ready = ready_q;

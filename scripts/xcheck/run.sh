@@ -73,6 +73,7 @@ case $front in
             read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
             read_liberty -lib $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
             read_liberty -lib $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+            read_liberty -lib $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
             read_liberty -lib $lib_dir/fakeram_256x64.lib
             read_liberty -lib $lib_dir/fakeram7_64x21.lib
             read_slang --compat vcs --top grf ${rtl[*]}
