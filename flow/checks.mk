@@ -70,3 +70,17 @@ XCHECK_FRONT ?= slang
 
 xcheck:
 	@bash scripts/xcheck/run.sh --front $(XCHECK_FRONT) --out $(BUILD)/xcheck
+
+# Placed timing of each level on its func constraints, against the target
+.PHONY: place-timing
+place-timing: place-grf_bank place-grf
+	@failed=0; \
+	for level in grf_bank grf; do \
+		log=$(BUILD)/$$level/logs/place_timing.log; \
+		echo "place-timing: $$level, log in $$log"; \
+		PLACE_LEVEL=$$level openroad -no_init -no_splash -exit scripts/place_timing.tcl > $$log 2>&1; \
+		status=$$?; \
+		grep '^place_timing:' $$log || tail -n 20 $$log; \
+		if [ $$status -ne 0 ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "place-timing: $$failed of the levels missed or failed"; exit 1; fi
