@@ -12,13 +12,14 @@ PNR_GDS_grf_bank := $(foreach flavour,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_
 # The platform ships no layout of the spill-store SRAM, so its cell stays empty
 PNR_GDS_EMPTY_grf_bank := fakeram_256x64
 
-.PHONY: cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank final-grf_bank gds-grf_bank
+.PHONY: cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank leaf-grf_bank final-grf_bank gds-grf_bank
 
 cts-grf_bank: $(PNR_BUILD)/grf_bank/4_cts.odb
 route-grf_bank: $(PNR_BUILD)/grf_bank/5_route.odb
 eco-grf_bank: $(PNR_BUILD)/grf_bank/5_eco.odb
 swap-grf_bank: $(PNR_BUILD)/grf_bank/5_swap.odb
 fix-grf_bank: $(PNR_BUILD)/grf_bank/5_fix.odb
+leaf-grf_bank: $(PNR_BUILD)/grf_bank/5_leaf.odb
 final-grf_bank: $(PNR_BUILD)/grf_bank/6_final.odb
 gds-grf_bank: $(PNR_BUILD)/grf_bank/6_final.gds
 
@@ -69,8 +70,18 @@ $(PNR_BUILD)/grf_bank/.5_fix.sha: $(PNR_BUILD)/grf_bank/5_swap.odb $(PNR_ROOT)/f
 $(PNR_BUILD)/grf_bank/5_fix.odb: $(PNR_BUILD)/grf_bank/.5_fix.sha
 	$(call pnr_run,grf_bank,eco_fix,5_fix)
 
+# Clock pins over the slew limit hung straight from their leaf drivers, with
+# only the new stub routed and every other wire kept
+$(PNR_BUILD)/grf_bank/.5_leaf.sha: $(PNR_BUILD)/grf_bank/5_fix.odb $(PNR_ROOT)/flow/grf_bank/eco_leaf.tcl \
+    $(PNR_ROOT)/flow/grf_bank/extract.tcl \
+    $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf_bank)
+	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
+
+$(PNR_BUILD)/grf_bank/5_leaf.odb: $(PNR_BUILD)/grf_bank/.5_leaf.sha
+	$(call pnr_run,grf_bank,eco_leaf,5_leaf)
+
 # Fill, extraction and final timing
-$(PNR_BUILD)/grf_bank/.6_final.sha: $(PNR_BUILD)/grf_bank/5_fix.odb $(PNR_ROOT)/flow/grf_bank/finish.tcl $(PNR_ROOT)/flow/final.tcl \
+$(PNR_BUILD)/grf_bank/.6_final.sha: $(PNR_BUILD)/grf_bank/5_leaf.odb $(PNR_ROOT)/flow/grf_bank/finish.tcl $(PNR_ROOT)/flow/final.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf_bank)
 	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank))
 

@@ -4,5 +4,5 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
 read_kit $corners
-read_db $build_dir/5_fix.odb
+read_db $build_dir/5_leaf.odb
 source $root/flow/final.tcl
