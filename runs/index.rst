@@ -372,6 +372,17 @@ record of each run is in the file that the last column names.
      - 0
      - 6,513
      - ``r15_top_short_global_route.rst``
+   * - 22
+     - ``9ba37e6``
+     - ``grf_bank``
+     - clock leaf ECO on run 20's ``5_fix``, final, GDS, views, sign-off
+     - +0.6
+     - 0
+     - +7.5
+     - not run
+     - 0
+     - 6,513
+     - ``r16_bank_clock_leaf.rst``
    * - 21
      - ``e9cb98e``
      - ``grf``

@@ -27,10 +27,10 @@ grf_bank,core_area_um2,12774.4
 grf_bank,die_area_um2,14192.8
 grf_bank,excepted_endpoints,0
 grf_bank,exceptions,2
-grf_bank,hold_slack_ns,0.004275
+grf_bank,hold_slack_ns,0.006844
 grf_bank,period_ns,1.111
-grf_bank,power_mw,22.4536
-grf_bank,setup_slack_ns,0.000828
+grf_bank,power_mw,22.4534
+grf_bank,setup_slack_ns,0.000829
 grf_bank,synth_cells,30251
 grf_bank,timed_endpoints,15368
-grf_bank,wire_length_um,549270
+grf_bank,wire_length_um,549247

@@ -27,17 +27,17 @@ under [runs/](runs/), with the run table in [runs/index.rst](runs/index.rst).
 The figures below come from commit `e9cb98e` (runs 20 and 21, both
 levels built in an empty build folder, and their sign-off; the flat
 timing of their final netlists ran at `6895e23`), from `937451f`
-for the bank's routed layout (run 14) and from `b50b05b` for its
-scan-enable ECO (run 17), all on the RTL of `fae5185`, and from the runs
-that the table names. The design is **not signed off**. The bank passes
-every sign-off check but one clock slew (78.7 ps against 60 ps at one
-flop). The top has been taken through placement, clock tree, repair on
+for the bank's routed layout (run 14), from `b50b05b` for its
+scan-enable ECO (run 17) and from `9ba37e6` for its clock leaf ECO and
+sign-off (run 22), all on the RTL of `fae5185`, and from the runs that
+the table names. The design is **not signed off**. The bank is: run 22
+reaches SIGNOFF PASS with 28 checks passing. The top has been taken through placement, clock tree, repair on
 its global route, sixteen rounds of detailed routing (34 router violations
 left), fill and GDS, and through the full sign-off (run 21, runs record
 r15). It meets hold, IR drop and every clock check, and misses setup by
 345 ps at SS, with 323 slews over the limit, 37 routing markers, one deck
-rule, 6 LVS shorts and the bank's own verdict. `make signoff` does not
-pass.
+rule, 6 LVS shorts and the bank's own verdict of run 20, and has not
+been run on run 22's bank views. `make signoff` does not pass.
 
 **RTL freeze**: the RTL of both levels is frozen at commit `fae5185`, the
 RTL that runs 14 to 21 implement. From then on coverage runs in CI at both
@@ -67,6 +67,15 @@ Closed:
   folder (run 20), the bank repeats run 17's figures, and its sign-off
   passes every check but the one clock slew: 27 checks pass, electrical
   among them (runs records r14 and r15).
+- The bank's clock leaf ECO (`make leaf-grf_bank`, stage `5_leaf`) cuts
+  the one clock pin over the slew limit off its leaf's 66.8 um detour and
+  hangs it straight from the leaf buffer, routing only the new stub while
+  every other wire is held. `sd_word[18]_reg/CLK` goes from 78.7 to
+  46.7 ps at TT, the leaf's other flops from 52.5 to 38.2 ps, and hold at
+  FF from +4.3 to +6.8 ps at sign-off, with setup unchanged and no router
+  marker. Run 22's sign-off is SIGNOFF PASS; the bank's LEF and netlist
+  are unchanged, its Liberty views move by at most 5.6 ps (runs record
+  r16).
 - The bank has a GDS, whose via cuts match the database, and views (LEF,
   Liberty at SS, FF and TT, each written in a session of its own) from its
   final database.
@@ -94,12 +103,6 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- The bank's sign-off is open on one clock pin at 78.7 ps against 60 ps
-  at TT, 31 um from its leaf buffer. A faster leaf flavour gives 73.6 ps,
-  and a buffer of its own beside the flop, tried with delay buffers on the
-  flop's scan input, mended the pin and the hold path but rerouted the
-  leaf net, whose other flops then rose to 83.5 ps; the next attempt should
-  keep the leaf's wires (runs record r14).
 - The top misses the placement target: -142.7 ps at SS (runs 16, 19 and
   21), from the result inputs through the router's count of results for
   each bank into the stall register copies. A trial that counts in a tree
@@ -148,7 +151,13 @@ Own checks and what they stand in for:
   nets through an incremental global route failed on this bank (runs
   record r07). Such a reroute moves other nets, so its slack can come out
   worse than before it. The later scan-enable ECO (`5_fix`) keeps every
-  other wire, and it mends data slews only (runs record r14).
+  other wire, and it mends data slews only (runs record r14). The clock
+  leaf ECO (`5_leaf`) routes its stub in a scratch session read from the
+  DEF, where every net but those within 2 um of the stub's pins, and the
+  leaf itself, is made special with its shapes as special wires; the
+  stub's routing and that of any pushed net are then written back into
+  the database, which the router's first round checks in a fresh session
+  (runs record r16).
 - The top's route stage repairs on placement estimates with margins, then
   on the parasitics of a first global route of two congestion rounds,
   outside the incremental router, which did not finish there (runs record
@@ -180,12 +189,12 @@ Own checks and what they stand in for:
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload` |
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
 | SLVT share | at most 25% | bank 2.5% in the final layout, top 10.5% after its route | runs 20 and 21 |
-| Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | run 14, runs record r10 |
+| Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | runs 14 and 22, runs records r10 and r16 |
 | Core clock, top | 1.111 ns at SS | -142.7 ps after placement, -224.5 ps after the clock tree, -264.7 ps at global route, -345.5 ps at sign-off | run 21, runs record r15 |
-| Hold at FF | met | bank +4.3 ps at sign-off; top +5.4 ps at sign-off | runs 20 and 21, runs records r10 and r15 |
+| Hold at FF | met | bank +6.8 ps at sign-off; top +5.4 ps at sign-off | runs 22 and 21, runs records r16 and r15 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
-| Bank sign-off | SIGNOFF PASS | OPEN: one clock slew at TT (78.7 ps); 27 checks pass | run 20, runs record r15, [runs/signoff.csv](runs/signoff.csv) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; worst register clock slew 46.7 ps at TT | run 22, runs record r16, [runs/signoff.csv](runs/signoff.csv) |
 | Top sign-off | SIGNOFF PASS | FAIL on the pending rows of IR drop and clocks, which now pass; open: slack, electrical, routing, DRC, LVS (6 shorts), levels; 21 checks pass | run 21, runs record r15, [runs/signoff.csv](runs/signoff.csv) |
 | Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 7,159 overflow at global route after two rounds; 34 router violations after sixteen rounds | run 21 |
 | Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
@@ -207,7 +216,7 @@ installs.
 | `make bench` | The testbench on the RTL at both levels, through `signoff` |
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views, or the placed bank's with `PNR_ABSTRACT_STAGE=3_place` |
-| `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, the scan-enable ECO that keeps the other wires, fill, extraction and GDS |
+| `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank leaf-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, the scan-enable ECO that keeps the other wires, the clock leaf ECO that routes only its stub, fill, extraction and GDS |
 | `make cts-grf route-grf final-grf gds-grf` | The top's clock tree on the bank's views, global and detailed routing (`PNR_ROUTE_ROUNDS` caps the detailed router's rounds), fill, extraction and GDS with the bank's layout merged in |
 | `make scan-shift-grf_bank` | Shift through the bank's chains in simulation |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` by default) |
@@ -215,7 +224,7 @@ installs.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` |
 | `make model` | The Murphi models (outside CI) |
 
-The bank's OpenROAD stages run on eight threads, and its scan-enable ECO on four, since a run repeats exactly only at a fixed count. The top's count is `PNR_THREADS` (eight by default). Run 21 ran eight through its global route and fourteen for its detailed route, final and GDS stages; its router left the same counts, round by round, as run 19 on eight.
+The bank's OpenROAD stages run on eight threads, and its scan-enable and clock leaf ECOs on four, since a run repeats exactly only at a fixed count. The top's count is `PNR_THREADS` (eight by default). Run 21 ran eight through its global route and fourteen for its detailed route, final and GDS stages; its router left the same counts, round by round, as run 19 on eight.
 
 `build/` is where every stage writes. A stage is redone when the content of
 its inputs changes. Keep `build/` outside the checkout if you like, as a link
