@@ -427,3 +427,47 @@ record of each run is in the file that the last column names.
      - 34 router violations, 37 routing markers, 6 LVS shorts
      - 8,606
      - ``r15_top_short_global_route.rst``
+   * - 23
+     - ``936a8e6``
+     - ``grf``
+     - placement (bank views of run 20)
+     - -80.5
+     - -18,884
+     - -39.8
+     - not run
+     - not run
+     - 8,219 (cells)
+     - ``r17_top_late_count.rst``
+   * - 23
+     - ``936a8e6``
+     - ``grf``
+     - clock tree
+     - -146.4
+     - -158,337
+     - +8.5
+     - not run
+     - not run
+     - 8,317 (cells)
+     - ``r17_top_late_count.rst``
+   * - 23
+     - ``936a8e6``
+     - ``grf``
+     - repair on placement estimates, global route, repair on its parasitics, global route
+     - -190.0
+     - -194,012
+     - -5.7
+     - 8,406
+     - not run
+     - 8,743 (cells)
+     - ``r17_top_late_count.rst``
+   * - 24
+     - ``edaa0ce``
+     - ``grf``
+     - placement, clock tree, global route (bank views of run 22; as run 23)
+     - -190.0
+     - -194,011
+     - -5.7
+     - 8,406
+     - not run
+     - 8,743 (cells)
+     - ``r17_top_late_count.rst``
