@@ -28,21 +28,30 @@ The figures below come from commit `e9cb98e` (runs 20 and 21, both
 levels built in an empty build folder, and their sign-off; the flat
 timing of their final netlists ran at `6895e23`), from `937451f`
 for the bank's routed layout (run 14), from `b50b05b` for its
-scan-enable ECO (run 17) and from `9ba37e6` for its clock leaf ECO and
-sign-off (run 22), all on the RTL of `fae5185`, and from the runs that
-the table names. The design is **not signed off**. The bank is: run 22
-reaches SIGNOFF PASS with 28 checks passing. The top has been taken through placement, clock tree, repair on
-its global route, sixteen rounds of detailed routing (34 router violations
-left), fill and GDS, and through the full sign-off (run 21, runs record
-r15). It meets hold, IR drop and every clock check, and misses setup by
-345 ps at SS, with 323 slews over the limit, 37 routing markers, one deck
-rule, 6 LVS shorts and the bank's own verdict of run 20, and has not
-been run on run 22's bank views. `make signoff` does not pass.
+scan-enable ECO (run 17), from `9ba37e6` for its clock leaf ECO and
+sign-off (run 22), and from `edaa0ce` for the top's new RTL through
+placement, clock tree and global route on run 22's bank views (runs 23
+and 24). The bank's RTL is that of `fae5185`, the top's that of
+`936a8e6`. The design is **not signed off**. The bank is: run 22 reaches
+SIGNOFF PASS with 28 checks passing. The top's new RTL meets the
+placement target on its func constraints (-54.4 ps against -56 ps) and
+reads -190.0 ps at its global route (run 21: -264.7 ps). Run 24's
+detailed route, final stage and sign-off had not ended at this commit,
+so the top's last full sign-off is still run 21's, on the RTL of
+`fae5185`: it meets hold, IR drop and every clock check, and misses setup
+by 345 ps at SS, with 323 slews over the limit, 37 routing markers, one
+deck rule, 6 LVS shorts and the bank's verdict of run 20. `make signoff`
+does not pass.
 
-**RTL freeze**: the RTL of both levels is frozen at commit `fae5185`, the
-RTL that runs 14 to 21 implement. From then on coverage runs in CI at both
+**RTL freeze**: the RTL of both levels was frozen at commit `fae5185`, the
+RTL that runs 14 to 22 implement. From then on coverage runs in CI at both
 levels, and a change to `rtl/` needs a reason from a report, a review or a
-failing test.
+failing test. The top's RTL changed once since, at `936a8e6`, for the
+placement report of run 21 (runs record r17): the reset and the router's
+count of results now enter the stall and the RSE's ready in their last
+gate, and the router's picks take their own decode. Behaviour at the
+ports is unchanged, and the bench, coverage, mutants and the four-state
+check pass on it.
 
 Closed:
 
@@ -58,6 +67,9 @@ Closed:
   constraints of both modes at both levels.
 - The bank meets the placement target: +0.3 ps at SS with FF hold +9.8 ps
   (run 14, as run 13).
+- The top meets the placement target on its func constraints: -54.4 ps
+  at SS against -56 ps (`make place-timing`, runs 23 and 24; run 21 read
+  -142.7 ps), TNS -18,780.8 ps against -56,340.6 ps (runs record r17).
 - The bank routes clean (no router marker) and its final layout meets
   setup at every corner and mode (+0.8 ps at SS) and hold at every corner
   (+4.3 ps at FF), read by the sign-off command (run 14, runs record r10).
@@ -103,16 +115,15 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- The top misses the placement target: -142.7 ps at SS (runs 16, 19 and
-  21), from the result inputs through the router's count of results for
-  each bank into the stall register copies. A trial that counts in a tree
-  and keeps part of the copies beside the result ports took that path from
-  -169.1 to -84.5 ps on other views, but made TNS and `rse_cmd_ready`
-  worse, and was not landed (runs record r11).
-- The top's final layout (run 21) misses setup by 345 ps at SS on the same
-  path (`wb_valid[0]` to `group_stall[0]_reg`, 2,281 of 9,548 endpoints),
-  by 134 ps at TT and by 26 ps at FF. At its global route it read
-  -264.7 ps (runs record r15).
+- The top's final layout (run 21, RTL of `fae5185`) misses setup by
+  345 ps at SS (`wb_valid[0]` to `group_stall[0]_reg`, 2,281 of 9,548
+  endpoints), by 134 ps at TT and by 26 ps at FF (runs record r15). On the
+  new RTL the top reads -146.4 ps after its clock tree and -190.0 ps at
+  its global route (TNS -194,011 ps against -275,806 ps), with the
+  router's picks into the bank write registers (-175.7 ps) and
+  `wb_num[0]` into `bank_hold[0]_reg` (-165.4 ps) as its worst paths that
+  sign-off times, and 8,406 overflowed edges against run 21's 7,159
+  (runs 23 and 24, runs record r17).
 - The top's sign-off of run 21 also fails on 323 slews at SS over 0.32 ns
   (worst 0.490 ns; run 16 had 1,044, worst 2.448 ns), 37 routing markers
   on 13 rule items and 6 LVS shorts from the 34 router violations (most at
@@ -126,8 +137,13 @@ Open, each with its row in `signoff/pending`:
   paths, and -11.9 ps of hold at FF from the top's write data into the
   banks, which the top's sign-off on the bank's views reads as +5.4 ps.
   Inside each bank it meets setup (+19.0 ps) and hold (+4.3 ps), and
-  shift setup passes (runs record r15).
-- The design synthesizes to 4 x 30,253 + 49,195 = 170,207 cells against
+  shift setup passes (runs record r15). The top's flow now holds the paths into the
+  banks to a further 20 ps of hold (runs 23 and 24), which no flat run on
+  routed netlists has measured yet. On run 24's placement, with the bank's
+  placed database, the flat run reads -171.2 ps from the top into the
+  banks (`dbg_wr_en[0]_reg` into the bank's entry words) and -51.8 ps in
+  the top's own paths.
+- The design synthesizes to 4 x 30,253 + 49,315 = 170,327 cells against
   about 123,000 planned.
 
 Own checks and what they stand in for:
@@ -141,11 +157,19 @@ Own checks and what they stand in for:
   and not their timing. At the top the SRAM models warn of unknown
   controls while the chains fill, and the script accepts exactly that
   warning. The top's run takes about 45 minutes, so it is not in CI.
-- The top's RTL places kit buffer cells by hand: two on each NaT write-data
-  bit for the SRAMs' hold and one on each byte of the router's picks. The
+- The top's RTL places kit cells by hand: two buffers on each NaT
+  write-data bit for the SRAMs' hold, one on each byte of the router's
+  picks, buffered copies of `wb_valid`, `wb_pred` and `wb_num[1:0]` for
+  the router's count and picks, an AO21 at the end of the router's hold
+  flag and of `stall_next`, and a NOR2 at the end of the RSE's ready. The
   bank's RTL places kit AO22 cells for the late hold select. The
   four-state check simulates them with simple models of its own
   (`scripts/xcheck/buffer_models.v`).
+- The placement target is judged by `make place-timing` on each level's
+  func constraints. The flow's own SDC leaves `scan_en` free for hold
+  repair, and with ideal clocks its paths into the banks' views read
+  -80.5 ps at the top's placement (run 24), although no sign-off mode
+  times them at the core period (runs record r17).
 - The route's ECO stage routes the whole bank afresh when hold, slew or
   capacitance misses need new cells, because rerouting only the touched
   nets through an incremental global route failed on this bank (runs
@@ -190,14 +214,14 @@ Own checks and what they stand in for:
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
 | SLVT share | at most 25% | bank 2.5% in the final layout, top 10.5% after its route | runs 20 and 21 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | runs 14 and 22, runs records r10 and r16 |
-| Core clock, top | 1.111 ns at SS | -142.7 ps after placement, -224.5 ps after the clock tree, -264.7 ps at global route, -345.5 ps at sign-off | run 21, runs record r15 |
+| Core clock, top | 1.111 ns at SS | -54.4 ps after placement (func constraints), -146.4 ps after the clock tree, -190.0 ps at global route (runs 23 and 24, runs record r17); run 21 on the earlier RTL: -142.7, -224.5 and -264.7 ps, and -345.5 ps at sign-off | runs 21, 23 and 24 |
 | Hold at FF | met | bank +6.8 ps at sign-off; top +5.4 ps at sign-off | runs 22 and 21, runs records r16 and r15 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; worst register clock slew 46.7 ps at TT | run 22, runs record r16, [runs/signoff.csv](runs/signoff.csv) |
 | Top sign-off | SIGNOFF PASS | FAIL on the pending rows of IR drop and clocks, which now pass; open: slack, electrical, routing, DRC, LVS (6 shorts), levels; 21 checks pass | run 21, runs record r15, [runs/signoff.csv](runs/signoff.csv) |
-| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 7,159 overflow at global route after two rounds; 34 router violations after sixteen rounds | run 21 |
-| Cells | about 123,000 in all | 4 x 30,253 + 49,195 = 170,207 synthesized | `fae5185` (bank), `d1abcd0` (top) |
+| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 8,406 overflow at global route after two rounds (run 24); run 21: 7,159, then 34 router violations after sixteen rounds | runs 21 and 24 |
+| Cells | about 123,000 in all | 4 x 30,253 + 49,315 = 170,327 synthesized | `fae5185` (bank), `936a8e6` (top) |
 | Static IR drop | 1% bank, 2% top | bank 0.50%; top 1.96% (VDD, at `u_bank3`), 1.95% (VSS, at `u_bank1`) | runs 14 and 21 |
 | Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
 
@@ -220,6 +244,7 @@ installs.
 | `make cts-grf route-grf final-grf gds-grf` | The top's clock tree on the bank's views, global and detailed routing (`PNR_ROUTE_ROUNDS` caps the detailed router's rounds), fill, extraction and GDS with the bank's layout merged in |
 | `make scan-shift-grf_bank` | Shift through the bank's chains in simulation |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` by default) |
+| `make place-timing` | Placed timing of each level on its func constraints, against the placement target |
 | `make signoff` | Every level to GDS, the sign-off command, the scan shift, cell and flat timing checks (outside CI; its steps ran one at a time on runs 20 and 21, not yet as one command, and the top does not pass) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` |
 | `make model` | The Murphi models (outside CI) |
