@@ -105,3 +105,9 @@ are the picks again (-175.7 ps, ``wb_valid[0]`` to
 to the final repair. Run 24 repeats run 23 to the tenth of a picosecond
 through its global route, since the new views move no arc on these
 paths by more than a few picoseconds.
+
+.. figure:: grf_place_run24.png
+
+   Run 24 after placement: the four banks around the spine, the NaT
+   SRAMs at its east end, the spine's logic densest from its centre to
+   the east.
