@@ -471,3 +471,25 @@ record of each run is in the file that the last column names.
      - not run
      - 8,743 (cells)
      - ``r17_top_late_count.rst``
+   * - 24
+     - ``edaa0ce``
+     - ``grf``
+     - detailed route (16 rounds on fourteen threads)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 284 router violations
+     - 8,743 (cells)
+     - ``r17_top_late_count.rst``
+   * - 24
+     - ``edaa0ce``
+     - ``grf``
+     - final (flow SDC; no GDS or sign-off)
+     - -321.1
+     - -262,828
+     - -9.6
+     - not run
+     - 284 router violations
+     - 8,743 (cells)
+     - ``r17_top_late_count.rst``

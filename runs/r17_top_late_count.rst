@@ -111,3 +111,50 @@ paths by more than a few picoseconds.
    Run 24 after placement: the four banks around the spine, the NaT
    SRAMs at its east end, the spine's logic densest from its centre to
    the east.
+
+Detailed route and final stage of run 24
+----------------------------------------
+
+The detailed route ran on fourteen threads for 2 h 45 min and ended its
+sixteen rounds at 284 violations, against run 21's 34::
+
+    run 24  52443 22332 19124 3313 1630 1189 960 754 630 577 499 421 295 295 288 284
+    run 21  58345 23332 20773 3944 1448  915 524 423 333 256 178 127  51  37  35  34
+
+They lie where the south banks' channel meets the spine, at x = 170 to
+190 um and y = 80 to 100 um (130 shorts, 78 end-of-line keep-outs, 29
+spacing, mostly M2 to M4 at ``u_bank2``'s corner), the same place as run
+21's but more of them, in line with the higher overflow of its global
+route.
+
+The flow's final stage on run 24 reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage, flow SDC
+     - Run 21
+     - Run 24
+   * - SS setup WNS
+     - -345.3 ps
+     - -321.1 ps
+   * - SS setup TNS
+     - -361,126.6 ps
+     - -262,827.8 ps
+   * - FF setup WNS
+     - -25.8 ps
+     - +39.8 ps
+   * - FF hold WNS
+     - +5.4 ps
+     - -9.6 ps
+   * - Slew and capacitance misses
+     - 323 (sign-off, SS)
+     - 261
+
+The worst setup path is now inside the operand stage,
+``g_operand[1].u_operand.half_num[8]_reg`` to ``op_data[107]_reg``
+(-321.1 ps), no longer a port path; it was not read further. FF hold
+misses on result inputs into the operand stage (``wb_data[98]`` to
+``old_lane[50]_reg``, -9.6 ps), which the final stage does not repair.
+Run 24's GDS and sign-off were not run, for lack of time in this session,
+so the top's last sign-off remains run 21's.

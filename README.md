@@ -36,9 +36,10 @@ and 24). The bank's RTL is that of `fae5185`, the top's that of
 SIGNOFF PASS with 28 checks passing. The top's new RTL meets the
 placement target on its func constraints (-54.4 ps against -56 ps) and
 reads -190.0 ps at its global route (run 21: -264.7 ps). Run 24's
-detailed route, final stage and sign-off had not ended at this commit,
-so the top's last full sign-off is still run 21's, on the RTL of
-`fae5185`: it meets hold, IR drop and every clock check, and misses setup
+detailed route left 284 violations (run 21: 34) and its final stage reads
+-321.1 ps at SS and -9.6 ps of hold at FF in the flow; its GDS and
+sign-off were not run, so the top's last full sign-off is still run
+21's, on the RTL of `fae5185`: it meets hold, IR drop and every clock check, and misses setup
 by 345 ps at SS, with 323 slews over the limit, 37 routing markers, one
 deck rule, 6 LVS shorts and the bank's verdict of run 20. `make signoff`
 does not pass.
@@ -123,7 +124,13 @@ Open, each with its row in `signoff/pending`:
   router's picks into the bank write registers (-175.7 ps) and
   `wb_num[0]` into `bank_hold[0]_reg` (-165.4 ps) as its worst paths that
   sign-off times, and 8,406 overflowed edges against run 21's 7,159
-  (runs 23 and 24, runs record r17).
+  (runs 23 and 24, runs record r17). Run 24's final stage reads
+  -321.1 ps at SS (TNS -262,828 ps, against run 21's -361,127 ps), now on
+  the operand stage's own path from `half_num[8]_reg` to `op_data[107]_reg`,
+  and -9.6 ps of hold at FF on result inputs into the operand stage, with
+  261 slew and capacitance misses and 284 router violations where the
+  south banks' channel meets the spine. Its GDS and sign-off were not
+  run.
 - The top's sign-off of run 21 also fails on 323 slews at SS over 0.32 ns
   (worst 0.490 ns; run 16 had 1,044, worst 2.448 ns), 37 routing markers
   on 13 rule items and 6 LVS shorts from the 34 router violations (most at
