@@ -35,6 +35,44 @@ apply_dont_use
 global_placement -density $place_density {*}$place_options
 progress place "global placement"
 
+# Move the router's bank write registers onto the cell that drives their D.
+# The picks and data selects of the result inputs leave them no slack, while
+# the paths from them into the banks have the bank's write budget. Placed
+# for wire length, the registers sat beside the bank pins, up to 120 um from
+# their selects (30 fF, 240 ps of slew at D). On run 31's placement this
+# move with design repair and one repair round took the worst input path
+# from -74.5 to -48.5 ps (runs record r19).
+proc pull_to_driver {pattern} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "[$inst getName]: no cell drives its D"
+    }
+    lassign [$driver getLocation] x y
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
+set pulled 0
+foreach pattern $bank_write_registers {
+  incr pulled [pull_to_driver $pattern]
+}
+if {$pulled != $bank_write_register_count} {
+  error "moved $pulled bank write registers, expected $bank_write_register_count"
+}
+puts "place: $pulled bank write registers moved onto their D drivers"
+
 # Stitch by location: each clk chain runs through its top segment, then the
 # banks in the order that the netlist already connects
 set block [ord::get_db_block]

@@ -27,31 +27,22 @@ set macro_libs [dict create \
   SS [list $bank_dir/grf_bank_SS.lib $lib_dir/fakeram7_64x21.lib] \
   FF [list $bank_dir/grf_bank_FF.lib $lib_dir/fakeram7_64x21.lib]]
 
-# Until the tree is built, run the banks' clock pins early by the mean of
-# their view's clock tree paths at SS. With ideal clocks the top read the
-# paths into the banks up to 234 ps better than flat timing of the placed
-# bank, and this margin makes placement repair them. It overshoots by about
-# 160 ps and costs the paths out of the banks as much, which have slack
-# there (runs record r18). Hold is repaired only after the tree.
+# Until the tree is built, capture at the banks' clock pins early by a fixed
+# amount, for setup only. With ideal clocks OpenSTA takes the view's shortest
+# clock tree path off both the required time of each bank input and the
+# arrival of each bank output, while flat timing of the placed bank gives its
+# registers no insertion. Into the banks the top then read up to 234 ps better
+# than flat timing (run 29's placement with run 25's bank, runs record r19);
+# out of the banks it read 13 ps worse. A -min latency moves only the capture
+# edge of setup checks into the banks (and the launch edge of hold checks out
+# of them, which placement does not repair), so the paths out of the banks
+# keep their reading. Measure the gap again when the bank's views change.
+set bank_capture_early 234.0
+
 proc early_bank_clocks {} {
-  set lib $::bank_dir/grf_bank_SS.lib
-  require_file $lib
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  set paths {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path rise value in $lib"
-    }
-    lappend paths $value
-  }
-  set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  set_clock_latency [expr {-$insertion}] [get_pins u_bank*/clk]
-  puts [format "place: bank clock pins at -%.1f ps until the tree (view's clock tree paths %s ps)" \
-    $insertion [join $paths " to "]]
-  return $insertion
+  set_clock_latency -min [expr {-$::bank_capture_early}] [get_pins u_bank*/clk]
+  puts [format "place: bank clock pins capture %.1f ps early until the tree" $::bank_capture_early]
+  return $::bank_capture_early
 }
 
 # Die: two rows of banks around the spine. The channels stay under 10 um on
@@ -237,6 +228,11 @@ set place_density 0.42
 # Routability mode diverged here (GPL-0305) with the rows in the spine alone
 set place_options {}
 set setup_target -56.0
+# The router's registers of the bank write ports: data, byte enables, index,
+# NaT and enable of two ports in four banks (port 1 keeps the router's name,
+# since the debug write joins it after the register)
+set bank_write_registers {bank_wr_*_reg router_wr_*_reg}
+set bank_write_register_count [expr {4 * 2 * (64 + 8 + 5 + 1 + 1)}]
 set slvt_limit 0.25
 set slvt_flavour SL
 

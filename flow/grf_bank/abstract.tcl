@@ -9,6 +9,48 @@ set source_stage [env_or PNR_ABSTRACT_STAGE 6_final]
 set view_corners {SS FF TT}
 dict set macro_libs TT [list $lib_dir/fakeram_256x64.lib]
 
+# The kit's transition limit at a corner: the smallest max_transition that
+# its cell libraries give a pin. (The SIMPLE libraries' default is 4,000 ps,
+# while each of their pins says 320 ps.)
+proc kit_transition_limit {corner} {
+  set limits {}
+  foreach lib [kit_libs $corner] {
+    require_file $lib
+    if {[string match *.gz $lib]} {
+      set text [exec zcat $lib | grep -E {^\s*max_transition\s*:}]
+    } else {
+      set text [exec grep -E {^\s*max_transition\s*:} $lib]
+    }
+    set found [regexp -all -inline {max_transition\s*:\s*([0-9.]+)} $text]
+    if {[llength $found] == 0} {
+      error "no pin max_transition in $lib"
+    }
+    foreach {line limit} $found {
+      lappend limits $limit
+    }
+  }
+  return [lindex [lsort -real $limits] 0]
+}
+
+# write_timing_model gives the view's pins no transition limit, so the top
+# would drive them at any slew: at run 30's placement, 255 bank pins read up
+# to 1,191 ps. Inside the bank each pin meets cells of the kit, so the view
+# takes the kit's default limit, in the units that it was written in.
+proc add_transition_limit {path limit} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$path is not written in ps"
+  }
+  if {[regsub {(time_unit\s*:\s*"1ps";\n)} $text "\\1  default_max_transition : $limit;\n" text] != 1} {
+    error "no time_unit line in $path"
+  }
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
 # Write the timing view of one corner in a session that holds only that corner,
 # because with several loaded every view gets the slow clock-to-output
 if {$view in $view_corners} {
@@ -32,8 +74,10 @@ if {$view in $view_corners} {
     estimate_parasitics -placement
   }
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
-  puts "abstract: $build_dir/${design}_$view.lib from $source_stage"
+  set view_lib $build_dir/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $view_lib
+  add_transition_limit $view_lib [kit_transition_limit $view]
+  puts "abstract: $view_lib from $source_stage"
   exit
 }
 
