@@ -614,3 +614,36 @@ record of each run is in the file that the last column names.
      - 30 markers, 0 judged deck markers
      - 8,689
      - ``r18_top_pins_and_bank_clocks.rst``
+   * - 30
+     - ``ae264f5`` (bank clock latency alone)
+     - ``grf``
+     - placement (bank views of run 25)
+     - -77.2
+     - -56,231
+     - -275.8 (latency before the tree)
+     - 6,259
+     - not run
+     - 8,149
+     - ``r19_top_placement_target.rst``
+   * - 31
+     - ``ae264f5`` (without the register move)
+     - ``grf``
+     - placement (bank views of run 25 with the transition limit)
+     - -74.5
+     - -56,577
+     - -277.1 (latency before the tree)
+     - not read
+     - not run
+     - not kept
+     - ``r19_top_placement_target.rst``
+   * - 32
+     - ``ae264f5``
+     - ``grf``
+     - placement (bank views of run 25 with the transition limit)
+     - -39.0
+     - -2,891
+     - -277.1 (latency before the tree)
+     - 4,461
+     - not run
+     - 8,313
+     - ``r19_top_placement_target.rst``

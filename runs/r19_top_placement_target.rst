@@ -1,0 +1,211 @@
+Top: placement target met, bank pins' slew, bank write registers
+===============================================================
+
+Run 29's placement read -139.8 ps in ``make place-timing`` and -85.5 ps in
+flat timing, in the top's own input paths. This record covers three
+placements of the top on run 25's bank (runs 30 to 32), the studies between
+them, and run 32 from its placement on. Runs 30 and 31 ran changes that
+commit ``ae264f5`` holds together with run 32's; run 30 had the first
+alone, run 31 the first two.
+
+Bank clocks at placement (run 30)
+---------------------------------
+
+Run 29 ran the banks' clock pins early by 393.7 ps, on both edges of every
+check, until the tree (runs record r18). Read against flat timing, that
+overshot the paths into the banks by about 160 ps and moved the paths out
+of the banks by as much, and the fast corner read false setup misses.
+
+The flow now sets a ``-min`` latency of -234 ps on the banks' clock pins.
+That moves only the capture edge of setup checks into the banks (and the
+launch edge of hold checks out of them, which placement does not repair).
+234 ps is the largest gap between the top's reading and flat timing
+measured on run 29's placement (``bank_wr_idx[34]_reg`` into ``u_bank3``:
++342.9 ps in the top without latency, +109.2 ps flat). Tried on run 29's
+placed database in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank clock pins (min)
+     - Worst into the banks
+     - Worst out of the banks
+   * - no latency
+     - +253.9 ps
+     - -0.4 ps
+   * - -234 ps
+     - +19.9 ps
+     - -0.4 ps
+   * - -300 ps
+     - -46.1 ps
+     - -0.4 ps
+   * - -351 ps
+     - -97.1 ps
+     - -0.4 ps
+
+Run 30 placed the top with this alone. Its flow report read -77.2 ps at
+SS and -4.5 ps at FF (run 29: -109.8 and -118.5 ps); ``make place-timing``
+read -78.8 ps (run 29: -139.8 ps). The hold figure of the placement
+report (-275.8 ps at FF) is this latency on the launch of the paths out of
+the banks, and no repair acts on it before the tree. Flat timing of run
+30's placement read -77.2 ps in the top's own paths (``wb_num[0]`` to
+``bank_wr_data[59]_reg``), +16.9 ps into the banks and +40.8 ps out of
+them. The latency had not caused the input paths' miss.
+
+Bank pins' slew (run 31)
+------------------------
+
+The worst path of run 30's ``place-timing`` went from ``refill_data[0]_reg``
+through one inverter to all four banks' ``refill_data[0]``, a net of
+77.6 fF over 290 um, and reached the bank pins at 1,191 ps of slew.
+``write_timing_model`` gives the views' pins no transition limit, so
+neither design repair nor the top's sign-off, which times the banks by
+their views, sees such a pin. With a 320 ps limit on the whole design,
+255 bank pins of run 30's placement were over it (202 ``refill_data``, 24
+``scan_in``, 15 ``rd_en``, 9 ``rd_idx`` and 5 others).
+
+The bank's views now carry the kit's limit, the smallest ``max_transition``
+that the cell libraries give a pin (320 ps at SS, FF and TT; the SIMPLE
+libraries' ``default_max_transition`` is 4,000 ps, their pins' 320 ps), as
+``default_max_transition``. The abstract stage stops if it finds no limit
+or the view is not written in ps; it was seen to stop on a view in ns.
+Run 31 placed the top on these views: -74.5 ps at SS, +3.4 ps at FF, and
+flat timing read -74.5 ps in the top's own paths, +25.5 ps into the banks
+and +40.8 ps out of them.
+
+The top's input paths
+---------------------
+
+On run 31's placement, the endpoints under 0 ps in the top's own reading
+were mostly the result inputs': ``wb_num`` to ``op_data`` (715 endpoints,
+worst -60.8 ps), to ``router_wr_data`` (232, -60.0 ps) and to
+``bank_wr_data`` (227, -74.5 ps). On the worst, ``wb_num[0]`` arrives at
+566 ps at the input buffer on the spine's edge, goes through the router's
+bank decode and pick (to 815 ps), the pick's broadcast along the spine (to
+907 ps) and the data select (to 1,025 ps), and then drives 29.7 fF to
+``bank_wr_data[59]_reg``, which sat beside the bank pin about 120 um
+away: 71 ps of wire, and 240 ps of slew at D, which costs 62 ps of setup.
+The register's other side has slack: the bank's write inputs leave the
+top 30% of the period (333 ps) from the clock edge to the pin, and flat
+timing read +16.9 ps or more into the banks.
+
+Three changes were tried on run 31's placed database, each with one
+round of setup repair, in sessions of four threads outside make (not
+kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on run 31's placement (SS, flow SDC)
+     - Worst setup
+   * - as placed
+     - -74.5 ps
+   * - a third round of setup repair
+     - -70.5 ps
+   * - ``repair_design -max_wire_length 60``, then a round
+     - -59.7 ps
+   * - the router's bank write registers moved onto the cells that
+       drive their D, legalized, design repair, then a round
+     - -48.5 ps
+
+Timing-driven global placement was also tried, in a worktree of its own
+on run 30's floorplan. It kept the resizer's buffers on the scan input
+into the first bank, which stopped the flow's stitching (``scan_in[0]
+reaches 0 bank scan pins``). With ``-keep_resize_below_overflow 0`` it
+left 256 endpoints unconstrained. Global placement took 811 and 1,722
+seconds, against 35 without timing.
+
+The flow now moves the router's 632 bank write registers (data, byte
+enables, index, NaT and enable of two ports in four banks) onto the cells
+that drive their D, right after global placement and before the scan
+stitch, and stops if it moves another number.
+
+Run 32: placement
+-----------------
+
+Run 32 is commit ``ae264f5``, on run 25's bank with the views' new limit,
+eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top placement
+     - Run 29
+     - Run 30
+     - Run 31
+     - Run 32
+   * - Flow SDC, SS setup WNS
+     - -109.8 ps
+     - -77.2 ps
+     - -74.5 ps
+     - -39.0 ps
+   * - Flow SDC, SS setup TNS
+     - -51,948 ps
+     - -56,231 ps
+     - -56,577 ps
+     - -2,891 ps
+   * - Flow SDC, FF setup WNS
+     - -118.5 ps
+     - -4.5 ps
+     - +3.4 ps
+     - +12.7 ps
+   * - ``make place-timing`` (func SDC, SS)
+     - -139.8 ps
+     - -78.8 ps
+     - not run
+     - -39.0 ps
+   * - Flat timing, top's own paths
+     - -85.5 ps
+     - -77.2 ps
+     - -74.5 ps
+     - -39.0 ps
+   * - Flat timing, into the banks
+     - +109.2 ps
+     - +16.9 ps
+     - +25.5 ps
+     - +57.1 ps
+   * - Flat timing, out of the banks
+     - +40.8 ps
+     - +40.8 ps
+     - +40.8 ps
+     - +40.8 ps
+   * - Placement overflow (congestion report)
+     - 6,298
+     - 6,259
+     - not read
+     - 4,461
+
+``make place-timing`` read::
+
+    place_timing: grf_bank func SS setup WNS 0.3 ps, TNS 0.0 ps, target -56 ps met
+    place_timing: grf func SS setup WNS -39.0 ps, TNS -3430.2 ps, target -56 ps met
+
+and flat timing of run 32's placement with the bank's placed database
+(``make flat-timing FLAT_STAGE=place``)::
+
+    class                   setup_ps   hold_ps  worst setup path
+    inside u_bank0              98.6      60.0  u_bank0/r2_idx[84]_reg/QN -> u_bank0/rd_data[308]_reg/D
+    bank to top                 40.8     197.1  u_bank2/sram_sel_reg/QN -> dc_req_wdata[29]_reg/D
+    top to bank                 57.1     123.0  bank_wr_idx[14]_reg/QN -> u_bank1/sd_word[44]_reg/D
+    top only                   -39.0      47.3  rse_cmd_valid -> sram_ce[0]_reg/D
+    FLAT func slow setup_wns=-39.0 hold_wns=47.3 setup_tns=-2890.6 hold_tns=0.0 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+    FLAT func fast setup_wns=172.4 hold_wns=9.2 setup_tns=0.0 hold_tns=0.0 unit=ps stage=place parasitics=spef unannotated=0 clocks=ideal
+
+Both levels and the flat reading now meet the -56 ps placement target at
+SS with scan flops, clock gates, OCV and uncertainty. The flat script
+itself reports FAIL, since it holds every stage to 0 ps. The worst path
+is now the RSE command's valid into the SRAM enable (``rse_cmd_valid`` to
+``sram_ce[0]_reg``), with the result inputs close behind (``wb_num[0]``
+-28.9 ps). The placement has 62,067 cells and 8,312.5 um2 of cells, 8.9%
+SLVT.
+
+.. figure:: grf_place_run32.png
+
+   Run 32 after placement.
+
+Scan shift through run 29's final netlists
+------------------------------------------
+
+``make scan-shift-grf SCAN_STAGE=6_final`` on a copy of run 29's build
+folder (with run 25's bank) passed: nine chains, 4,226 shift cycles, every
+output bit and flop snapshot matching, in 2,028 s.

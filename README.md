@@ -34,13 +34,16 @@ placement, clock tree, global and detailed route on run 22's bank views
 (runs 23 and 24), and from `4f76b9b` for the bank rebuilt in an empty
 build folder on a new machine (run 25) and the top's spread control pins,
 placement clock model and route ECO stage (runs 26 to 29, runs record
-r18), with `b33a31f` for run 29's final stage, GDS and sign-off. The
+r18), with `b33a31f` for run 29's final stage, GDS and sign-off, and
+from `ae264f5` for the top's placement on the bank's views with their new
+transition limit (runs 30 to 32, runs record r19). The
 bank's RTL is that of `fae5185`, the top's that of `936a8e6`. The design
 is **not signed off**. The bank is: runs 22 and 25 reach SIGNOFF PASS
-with 28 checks passing. Run 29, the top with the result control pins
-spread over 57 um of the south edge, meets the placement target across
-the hierarchy in flat timing except in the top's own input paths
-(-85.5 ps), reads -211.1 ps at its global route, and routes with 30
+with 28 checks passing. Both levels meet the placement target: run 32
+reads -39.0 ps for the top in `make place-timing` and in flat timing
+across the hierarchy. Run 29, the top with the result control pins
+spread over 57 um of the south edge, reads -211.1 ps at its global
+route, and routes with 30
 violations after sixteen rounds (run 24: 284). Its sign-off reads
 SIGNOFF FAIL: the deck, IR drop and the bank's verdict pass and hold is
 met at every corner, while setup misses by 314 ps at SS, 261 slews are
@@ -111,6 +114,15 @@ Closed:
   handshake's crossings are listed, the first bank's stitched scan inputs
   are listed as inserted, and the cache link's state machine, which
   synthesis recodes one-hot, is listed as such (runs records r13 and r15).
+- Both levels meet the placement target of -56 ps at SS. `make
+  place-timing` reads +0.3 ps for the bank and -39.0 ps for the top (run
+  32, commit `ae264f5`), and flat timing of run 32's placement with the
+  bank's placed database reads -39.0 ps in the top's own paths, +57.1 ps
+  into the banks, +40.8 ps out of them and +98.6 ps inside them, with
+  hold met at FF (+9.2 ps). The flow moves the router's bank write
+  registers onto their data selects, captures at the banks' clock pins
+  234 ps early for setup until the tree, and the bank's views carry the
+  kit's 320 ps transition limit (runs record r19).
 - The top's final layout meets hold at every corner at sign-off: +0.5 ps
   (run 29; run 21: +5.4 ps). The flow's final stage read -1.5 ps at FF
   on `rse_cmd_addr[51]`, which sign-off's own extraction passes.
@@ -132,14 +144,6 @@ Open, each with its row in `signoff/pending`:
   over `u_bank2` and against the M7 straps), and six `hclk` clock pins of
   the debug slave at up to 63.96 ps at TT against 60 ps, whose cause has
   not been read (runs record r18).
-- Flat timing of run 29's placement, with the bank's placed database,
-  reads +109.2 ps from the top into the banks, +40.8 ps from the banks to
-  the top and +98.6 ps inside them, and misses in the top's own paths
-  (-85.5 ps, `wb_num[0]` into the router's picks); hold passes at FF
-  (+9.2 ps). `make place-timing` fails on the top at -139.8 ps, because
-  the flow now runs the banks' clock pins early by 393.7 ps until the
-  tree, which overshoots the paths into the banks by about 160 ps
-  (runs record r18).
 - Flat timing across the hierarchy on run 29's final netlists and
   sign-off SPEFs (`make flat-timing FLAT_STAGE=route`) fails setup:
   -313.7 ps at SS in the top's own paths, -145.2 ps from the banks to the
@@ -219,7 +223,7 @@ Own checks and what they stand in for:
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
 | SLVT share | at most 25% | bank 2.5% in the final layout, top 10.5% after its route | runs 20 and 21 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | runs 14 and 22, runs records r10 and r16 |
-| Core clock, top | 1.111 ns at SS | run 29: -85.5 ps flat after placement (top's own input paths; every class across the hierarchy meets), -165.8 ps after the clock tree, -211.1 ps at global route, -313.7 ps at sign-off (runs record r18); run 24: -54.4 ps after placement (func constraints), -146.4 ps after the clock tree, -190.0 ps at global route (runs 23 and 24, runs record r17); run 21 on the earlier RTL: -142.7, -224.5 and -264.7 ps, and -345.5 ps at sign-off | runs 21, 23 and 24 |
+| Core clock, top | 1.111 ns at SS | run 32: -39.0 ps after placement, in `make place-timing` and in flat timing (runs record r19); run 29: -85.5 ps flat after placement (top's own input paths; every class across the hierarchy meets), -165.8 ps after the clock tree, -211.1 ps at global route, -313.7 ps at sign-off (runs record r18); run 24: -54.4 ps after placement (func constraints), -146.4 ps after the clock tree, -190.0 ps at global route (runs 23 and 24, runs record r17); run 21 on the earlier RTL: -142.7, -224.5 and -264.7 ps, and -345.5 ps at sign-off | runs 21, 23 and 24 |
 | Hold at FF | met | bank +6.8 ps at sign-off; top +0.5 ps at sign-off | runs 22 and 29, runs records r16 and r18 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
