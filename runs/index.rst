@@ -647,3 +647,25 @@ record of each run is in the file that the last column names.
      - not run
      - 8,313
      - ``r19_top_placement_target.rst``
+   * - 32
+     - ``ae264f5``
+     - ``grf``
+     - clock tree
+     - -119.0
+     - -128,175
+     - +7.6
+     - not run
+     - not run
+     - 8,434
+     - ``r19_top_placement_target.rst``
+   * - 32
+     - ``ae264f5``
+     - ``grf``
+     - repair on placement estimates, global route, repair on its parasitics, global route
+     - -167.9
+     - -189,610
+     - +8.4
+     - 6,348
+     - not run
+     - 8,856
+     - ``r19_top_placement_target.rst``

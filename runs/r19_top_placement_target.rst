@@ -209,3 +209,44 @@ Scan shift through run 29's final netlists
 ``make scan-shift-grf SCAN_STAGE=6_final`` on a copy of run 29's build
 folder (with run 25's bank) passed: nine chains, 4,226 shift cycles, every
 output bit and flop snapshot matching, in 2,028 s.
+
+Run 32: clock tree and global route
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS, flow SDC
+     - Run 29
+     - Run 32
+   * - Placement WNS / TNS
+     - -109.8 / -51,948 ps
+     - -39.0 / -2,891 ps
+   * - Clock tree WNS / TNS
+     - -165.8 / -186,898 ps
+     - -119.0 / -128,175 ps
+   * - Global route WNS / TNS
+     - -211.1 / -274,724 ps
+     - -167.9 / -189,610 ps
+   * - Global route hold at FF
+     - +9.0 ps
+     - +8.4 ps
+   * - Global-route overflow
+     - 8,117
+     - 6,348
+   * - Cells at global route, SLVT share
+     - not kept
+     - 66,977, 13.4%
+
+The tree puts the top's ungated registers at 632.7 to 688.2 ps at SS
+(ten delay buffers at the root, so that they meet the banks' registers
+behind their clock pins at about 277 ps) and the banks' clock pins at
+275.6 to 277.7 ps. The worst paths after the tree are the result inputs
+into the router's picks again (``wb_num[0]`` to ``router_wr_data[204]_reg``,
+-119.0 ps). The input budget counts from the registers' mean arrival, so
+each input path now carries the 5% derate of a 656 ps tree late on its
+launch and early on its capture, with no reconvergence credit for the
+root they share (0.0 ps in the report): about 60 ps that ideal clocks did
+not show. At global route the same inputs read -167.9 ps, where a
+net of the picks' broadcast along the spine (``load_slew2034``, 34.8 fF)
+takes 144 ps.

@@ -178,7 +178,12 @@ Own checks and what they stand in for:
   func constraints. The flow's own SDC leaves `scan_en` free for hold
   repair and gives it a second cycle of setup, since no sign-off mode
   times it at the core period and its paths into the banks' views took
-  placement's repair (runs records r17 and r18).
+  placement's repair (runs records r17 and r18). Until the tree, the top
+  captures at the banks' clock pins 234 ps early for setup, the largest
+  gap measured between its reading into the banks and flat timing on run
+  29's placement; it is a fixed figure, to be measured again whenever the
+  bank's views change, and flat timing stays the check across the
+  hierarchy (runs record r19).
 - The route's ECO stage routes the whole bank afresh when hold, slew or
   capacitance misses need new cells, because rerouting only the touched
   nets through an incremental global route failed on this bank (runs
