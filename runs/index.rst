@@ -669,3 +669,36 @@ record of each run is in the file that the last column names.
      - not run
      - 8,856
      - ``r19_top_placement_target.rst``
+   * - 32
+     - ``ae264f5``
+     - ``grf``
+     - detailed route (16 rounds on ten threads)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7 router violations
+     - 8,856
+     - ``r19_top_placement_target.rst``
+   * - 32
+     - ``ae264f5``
+     - ``grf``
+     - final (flow SDC)
+     - -327.7
+     - -261,587
+     - +5.6
+     - not run
+     - 7 router violations
+     - 8,856
+     - ``r19_top_placement_target.rst``
+   * - 32
+     - ``ae264f5``
+     - ``grf``
+     - GDS, sign-off: SIGNOFF FAIL (drc; open: routing, LVS 2 shorts, slack, clocks, electrical)
+     - -327.7
+     - -252,200
+     - +5.6
+     - not run
+     - 8 markers; 2 deck markers (M7.S.1)
+     - 8,795
+     - ``r19_top_placement_target.rst``

@@ -250,3 +250,85 @@ root they share (0.0 ps in the report): about 60 ps that ideal clocks did
 not show. At global route the same inputs read -167.9 ps, where a
 net of the picks' broadcast along the spine (``load_slew2034``, 34.8 fF)
 takes 144 ps.
+
+Run 32: detailed route and final stage
+--------------------------------------
+
+The detailed route ran sixteen rounds on ten threads in 70 minutes and
+left 7 violations (run 29: 30)::
+
+    run 32  51786 19929 18567 2970 1104 591 362 297 243 218 141 115 11 7 7 7
+    run 29  51306 18745 17917 2393  742 379 205 136 124  95  88  84 84 30 30 30
+
+Two are shorts, on M2 at (249.4, 92.8) um and on M3 at (184.6, 118.5) um
+in the spine; five are M7 spacing over ``u_bank3`` (x = 266.1 um) and
+``u_bank2`` (x = 125.7 um). The south mouth, where run 29 left seventeen,
+has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage, flow SDC
+     - Run 29
+     - Run 32
+   * - SS setup WNS / TNS
+     - -313.7 / -340,722 ps
+     - -327.7 / -261,587 ps
+   * - FF setup WNS
+     - +1.8 ps
+     - +49.8 ps
+   * - FF hold WNS
+     - -1.5 ps
+     - +5.6 ps
+   * - Slew and capacitance misses
+     - 282
+     - 259
+   * - Router violations
+     - 30
+     - 7
+
+The worst path is again the operand stage's select broadcast
+(``half_num[8]_reg`` of operand 10 to ``op_data[676]_reg``): seven
+long-wire buffers of 100 to 157 ps each, then an AO21x2 into 37.5 fF with
+238 ps of slew, which costs the next gate 232 ps. At global route these
+paths were not the worst; the flow repairs nothing after its second
+global route, so the detailed route's wires go unrepaired.
+
+.. figure:: grf_final_run32.png
+
+   Run 32's final layout.
+
+Run 32: GDS and sign-off
+------------------------
+
+The GDS (255 MB) holds every via of the database. ``signoff run
+signoff/grf.toml -j 10 --record`` on run 32 (23 minutes) read::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/M7.S.1: 2 of 'Min. horizontal spacing between M7 : 32nm' at (266.11, 6.26) in grf, (266.08, 6.26) in grf; stock blocks have none
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 253 pins over; worst _51290_/A2 0.4972 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed
+            fail setup/func/SS: -0.32772 ns (at least 0), g_operand[10].u_operand.half_num[8]_reg/QN to op_data[676]_reg/D; 2081 of 9548 endpoints miss
+            fail setup/func/TT: -0.075839 ns (at least 0), g_operand[4].u_operand.half_num[8]_reg/QN to op_data[290]_reg/D; 302 of 9548 endpoints miss
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 2 shorts: VDD to _36278_, g_operand[5].u_operand.g_group[5].pair_value[4] to net5969
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 66.234 ps (at most 60), u_debug_ahb.phase_be[1]_reg/CLK; 3 of 4102 pins over
+    OPEN  routing      4 of 8 items passed
+    SIGNOFF FAIL grf (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against run 29: hold passes at every corner with +5.6 ps (run 29:
++0.5 ps), LVS traces 2 shorts (3), the router's markers fall from 30 to
+7, and 3 ``hclk`` clock pins are over the limit (6). Setup misses by
+328 ps at SS (314 ps) and 76 ps at TT (80 ps) with 2,081 endpoints
+missing at SS (2,188). None of the 253 slews over the limit at SS is a
+bank pin, which the top's sign-off now judges through the views' limit.
+The deck fails on one of the router's M7 markers, ``op_data[43]`` between
+the straps over ``u_bank3``, which falls in one of its sampled windows;
+the row ``grf:drc`` is added, and the other rows now cite run 32.
+
+On run 29's database, the leaf buffer of ``u_debug_ahb.phase_be[1]_reg``
+drove 21 clock pins spread over 93 um (x = 268 to 362 um), although the
+tree was built with a 40 um cluster diameter; that is where the ``hclk``
+slew comes from. Run 32's leaf was not read.

@@ -36,21 +36,21 @@ build folder on a new machine (run 25) and the top's spread control pins,
 placement clock model and route ECO stage (runs 26 to 29, runs record
 r18), with `b33a31f` for run 29's final stage, GDS and sign-off, and
 from `ae264f5` for the top's placement on the bank's views with their new
-transition limit (runs 30 to 32, runs record r19). The
+transition limit and run 32 through its route, GDS and sign-off (runs 30
+to 32, runs record r19). The
 bank's RTL is that of `fae5185`, the top's that of `936a8e6`. The design
 is **not signed off**. The bank is: runs 22 and 25 reach SIGNOFF PASS
 with 28 checks passing. Both levels meet the placement target: run 32
 reads -39.0 ps for the top in `make place-timing` and in flat timing
-across the hierarchy. Run 29, the top with the result control pins
-spread over 57 um of the south edge, reads -211.1 ps at its global
-route, and routes with 30
-violations after sixteen rounds (run 24: 284). Its sign-off reads
-SIGNOFF FAIL: the deck, IR drop and the bank's verdict pass and hold is
-met at every corner, while setup misses by 314 ps at SS, 261 slews are
-over the limit, 30 routing markers remain with 3 LVS shorts among them,
-and six clock pins of the debug slave's `hclk` tree are over the clock
-slew limit at TT, which no pending row covered. `make signoff` does not
-pass.
+across the hierarchy. Run 32 reads -167.9 ps at its global route and
+routes with 7 violations after sixteen rounds (run 29: 30). Its sign-off
+reads SIGNOFF FAIL: IR drop and the bank's verdict pass and hold is met
+at every corner (+5.6 ps), while setup misses by 328 ps at SS on the
+operand select broadcast, 253 slews are over the limit, 8 routing markers
+remain with 2 LVS shorts among them, the deck finds one of the router's
+M7 markers in its sampled windows, and three clock pins of the debug
+slave's `hclk` tree are over the clock slew limit at TT. `make signoff`
+does not pass.
 
 **RTL freeze**: the RTL of both levels was frozen at commit `fae5185`, the
 RTL that runs 14 to 22 implement. From then on coverage runs in CI at both
@@ -104,13 +104,14 @@ Closed:
   (`SCAN_STAGE=6_final`; eight chains of 2,076 to 2,081 flops and one
   `hclk` chain of 222 at the top, in 1,750 s; runs record r15).
 - The top has route, final and GDS stages (`make route-grf final-grf
-  gds-grf`). The GDS of runs 21 and 29 holds the four banks' own GDS, and
+  gds-grf`). The GDS of runs 21, 29 and 32 holds the four banks' own GDS, and
   every via layer matches the database.
-- The top's sign-off of run 29 passes lock, size, placement, structure,
+- The top's sign-off of run 32 passes lock, size, placement, structure,
   grid, design, crossings, equiv, bench, coverage, mutants, macros,
   gatesim, parasitics, corners, power, IR drop, rtl, exceptions,
-  constrained, SDC, goals, the deck on its 178 sampled windows, and
-  levels on the bank's SIGNOFF PASS (runs record r18). The constant and unread ports have written reasons, the debug
+  constrained, SDC, goals and levels on the bank's SIGNOFF PASS (runs
+  record r19); run 29's deck also passed on its sampled windows (runs
+  record r18). The constant and unread ports have written reasons, the debug
   handshake's crossings are listed, the first bank's stitched scan inputs
   are listed as inserted, and the cache link's state machine, which
   synthesis recodes one-hot, is listed as such (runs records r13 and r15).
@@ -123,27 +124,34 @@ Closed:
   registers onto their data selects, captures at the banks' clock pins
   234 ps early for setup until the tree, and the bank's views carry the
   kit's 320 ps transition limit (runs record r19).
-- The top's final layout meets hold at every corner at sign-off: +0.5 ps
-  (run 29; run 21: +5.4 ps). The flow's final stage read -1.5 ps at FF
-  on `rse_cmd_addr[51]`, which sign-off's own extraction passes.
+- The top's final layout meets hold at every corner at sign-off: +5.6 ps
+  (run 32; run 29: +0.5 ps), and the flow's final stage agrees (+5.6 ps
+  at FF).
+- Scan shifts through the nine chains of run 29's final netlists with
+  run 25's bank (`make scan-shift-grf SCAN_STAGE=6_final`, 2,028 s, runs
+  record r19).
 
 Open, each with its row in `signoff/pending`:
 
-- The top's final layout (run 29) misses setup by 314 ps at SS
-  (`half_num[8]_reg` of operand 8 to `op_data[559]_reg`, 2,188 of 9,548
+- The top's final layout (run 32) misses setup by 328 ps at SS
+  (`half_num[8]_reg` of operand 10 to `op_data[676]_reg`, 2,081 of 9,548
   endpoints), where the operand select is broadcast through long-wire
-  buffers that read about 130 ps less at global route, and by 80 ps at
-  TT (`wb_num[36]` to `op_data[124]_reg`); FF setup and hold at every
-  corner pass. Run 21 missed by 345 ps (runs records r15 and r18). The
-  flow repairs nothing after its second global route; a trial ECO stage
-  on the routed wires (`make eco-grf`) began its detailed route with
-  63,979 violations and is not in the chain.
-- Run 29's sign-off also finds 261 slews at SS over 0.32 ns (worst
-  0.442 ns), 30 routing markers on 14 rule items with 3 LVS shorts among
-  them (most at `u_bank2`'s corner by the south channel, the rest on M6
-  over `u_bank2` and against the M7 straps), and six `hclk` clock pins of
-  the debug slave at up to 63.96 ps at TT against 60 ps, whose cause has
-  not been read (runs record r18).
+  buffers and an AO21x2 drives 37.5 fF at 238 ps of slew, and by 76 ps at
+  TT; FF setup and hold at every corner pass. Run 29 missed by 314 ps
+  (runs records r18 and r19). After the tree the input paths also carry
+  the derate of the 656 ps register tree, since their budgets count from
+  the registers' mean arrival. The flow repairs nothing after its second
+  global route (-167.9 ps); a trial ECO stage on the routed wires (`make
+  eco-grf`) began its detailed route with 63,979 violations and is not in
+  the chain.
+- Run 32's sign-off also finds 253 slews at SS over 0.32 ns (worst
+  0.497 ns, none at a bank pin), 8 routing markers from the router's 7
+  violations with 2 LVS shorts among them (two shorts in the spine, M7
+  spacing against the straps over `u_bank3` and `u_bank2`), one of which
+  fails the deck's M7.S.1 in a sampled window, and three `hclk` clock pins
+  of the debug slave at up to 66.23 ps at TT against 60 ps. On run 29 the
+  leaf buffer of the worst of them drove 21 pins over 93 um against the
+  tree's 40 um cluster diameter (runs record r19).
 - Flat timing across the hierarchy on run 29's final netlists and
   sign-off SPEFs (`make flat-timing FLAT_STAGE=route`) fails setup:
   -313.7 ps at SS in the top's own paths, -145.2 ps from the banks to the
@@ -226,15 +234,15 @@ Own checks and what they stand in for:
 | Read latency | at most 4 cycles | 4 | bench `test=workload` |
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload` |
 | Banned cells | 0 | 0 in both synthesized netlists | `scripts/cell_report.py`, `937451f` |
-| SLVT share | at most 25% | bank 2.5% in the final layout, top 10.5% after its route | runs 20 and 21 |
+| SLVT share | at most 25% | bank 2.5% in the final layout, top 13.4% after its route | runs 20 and 32 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at sign-off in the final layout | runs 14 and 22, runs records r10 and r16 |
-| Core clock, top | 1.111 ns at SS | run 32: -39.0 ps after placement, in `make place-timing` and in flat timing (runs record r19); run 29: -85.5 ps flat after placement (top's own input paths; every class across the hierarchy meets), -165.8 ps after the clock tree, -211.1 ps at global route, -313.7 ps at sign-off (runs record r18); run 24: -54.4 ps after placement (func constraints), -146.4 ps after the clock tree, -190.0 ps at global route (runs 23 and 24, runs record r17); run 21 on the earlier RTL: -142.7, -224.5 and -264.7 ps, and -345.5 ps at sign-off | runs 21, 23 and 24 |
-| Hold at FF | met | bank +6.8 ps at sign-off; top +0.5 ps at sign-off | runs 22 and 29, runs records r16 and r18 |
+| Core clock, top | 1.111 ns at SS | run 32: -39.0 ps after placement, in `make place-timing` and in flat timing, -119.0 ps after the clock tree, -167.9 ps at global route, -327.7 ps at sign-off (runs record r19); run 29: -85.5 ps flat after placement, -211.1 ps at global route, -313.7 ps at sign-off (runs record r18); run 21 on the earlier RTL: -345.5 ps at sign-off | runs 21, 29 and 32 |
+| Hold at FF | met | bank +6.8 ps at sign-off; top +5.6 ps at sign-off | runs 22 and 32, runs records r16 and r19 |
 | Bank outline | 2:1 at 46% | 159.8 x 79.9 um core at 45.0% | run 10 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 14 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; worst register clock slew 46.7 ps at TT | runs 22 and 25, runs records r16 and r18, [runs/signoff.csv](runs/signoff.csv) |
-| Top sign-off | SIGNOFF PASS | FAIL on clocks (6 `hclk` pins over the slew limit at TT) and on the pending rows of DRC and levels, which now pass; open: slack, electrical, routing, LVS (3 shorts); 22 checks pass | run 29, runs record r18, [runs/signoff.csv](runs/signoff.csv) |
-| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 8,117 overflow at global route after two rounds (run 29); run 24: 8,406, then 284 router violations after sixteen rounds; run 27 (a study on the bank's placed views, control pins spread): 16 | runs 24, 27 and 29 |
+| Top sign-off | SIGNOFF PASS | FAIL on drc (one router marker in a sampled window); open: slack, electrical, routing, LVS (2 shorts), clocks (3 `hclk` pins over the slew limit at TT); 23 checks pass | run 32, runs record r19, [runs/signoff.csv](runs/signoff.csv) |
+| Top floorplan | two rows of banks around the spine | placed with a 65 um spine; 6,348 overflow at global route after two rounds, then 7 router violations after sixteen rounds (run 32); run 29: 8,117 and 30; run 24: 8,406 and 284 | runs 24, 29 and 32 |
 | Cells | about 123,000 in all | 4 x 30,253 + 49,315 = 170,327 synthesized | `fae5185` (bank), `936a8e6` (top) |
 | Static IR drop | 1% bank, 2% top | bank 0.50%; top 1.96% (VDD, at `u_bank3`), 1.95% (VSS, at `u_bank1`) | runs 14 and 21 |
 | Fabric clock, scan shift | 400 MHz, 100 MHz | shift not timed behind clock gates in the flat run | flat timing at placement |
