@@ -332,3 +332,27 @@ On run 29's database, the leaf buffer of ``u_debug_ahb.phase_be[1]_reg``
 drove 21 clock pins spread over 93 um (x = 268 to 362 um), although the
 tree was built with a 40 um cluster diameter; that is where the ``hclk``
 slew comes from. Run 32's leaf was not read.
+
+Flat timing of run 32's routed netlists
+---------------------------------------
+
+``make flat-timing FLAT_STAGE=route`` on the sign-off netlists and SPEFs
+of runs 25 and 32::
+
+    class                   setup_ps   hold_ps  worst setup path
+    inside u_bank0              19.1      38.1  u_bank0/r2_idx[88]_reg/QN -> u_bank0/rd_data[366]_reg/D
+    bank to top               -103.3      80.9  u_bank0/sram_sel_reg/QN -> dc_req_wdata[5]_reg/D
+    top to bank               -124.6     121.1  router_wr_be[59]_reg/QN -> u_bank3/g_entry[4].g_byte[3].u_gate.u_icg/ENA
+    top only                  -327.7      14.2  g_operand[10].u_operand.half_num[8]_reg/QN -> op_data[676]_reg/D
+    FLAT func slow setup_wns=-327.7 hold_wns=14.2 setup_tns=-270784.7 hold_tns=0.0 unit=ps stage=route parasitics=spef unannotated=0 clocks=propagated
+    FLAT func fast setup_wns=46.4 hold_wns=5.3 setup_tns=0.0 hold_tns=0.0 unit=ps stage=route parasitics=spef unannotated=0 clocks=propagated
+    FLAT shift slow setup_wns=466.3 hold_wns=23.5 setup_tns=0.0 hold_tns=0.0 unit=ps stage=route parasitics=spef unannotated=0 clocks=propagated
+    FLAT shift fast setup_wns=709.5 hold_wns=5.6 setup_tns=0.0 hold_tns=0.0 unit=ps stage=route parasitics=spef unannotated=0 clocks=propagated
+
+Against run 29, FF setup now passes (+46.4 ps, was -10.6 ps), the paths
+out of the banks improve (-103.3 ps, was -145.2 ps) and hold passes
+everywhere (+5.3 ps at FF). The paths into the banks read worse
+(-124.6 ps, was -72.5 ps): the moved byte-enable registers now drive
+the banks' entry clock gates from the selects' side of the spine, a
+trade that placement's estimates showed with slack (+57.1 ps) and the
+routed wires do not.

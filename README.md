@@ -152,14 +152,14 @@ Open, each with its row in `signoff/pending`:
   of the debug slave at up to 66.23 ps at TT against 60 ps. On run 29 the
   leaf buffer of the worst of them drove 21 pins over 93 um against the
   tree's 40 um cluster diameter (runs record r19).
-- Flat timing across the hierarchy on run 29's final netlists and
-  sign-off SPEFs (`make flat-timing FLAT_STAGE=route`) fails setup:
-  -313.7 ps at SS in the top's own paths, -145.2 ps from the banks to the
-  top, -72.5 ps from the top into the banks (runs 20 and 21: -267.9 ps)
-  and -10.6 ps at FF in the top's own paths. Hold passes in every mode
-  and corner (+5.4 ps at FF, where runs 20 and 21 read -11.9 ps), the
-  banks' own paths meet setup (+18.8 ps) and shift passes (runs record
-  r18).
+- Flat timing across the hierarchy on run 32's final netlists and
+  sign-off SPEFs (`make flat-timing FLAT_STAGE=route`) fails setup at SS:
+  -327.7 ps in the top's own paths, -124.6 ps from the top into the banks
+  (the moved byte-enable registers into the banks' entry clock gates; run
+  29: -72.5 ps) and -103.3 ps from the banks to the top (run 29:
+  -145.2 ps). FF setup now passes (+46.4 ps; run 29: -10.6 ps), hold
+  passes in every mode and corner (+5.3 ps at FF), the banks' own paths
+  meet setup (+19.0 ps) and shift passes (runs record r19).
 - The design synthesizes to 4 x 30,253 + 49,315 = 170,327 cells against
   about 123,000 planned.
 
