@@ -1,5 +1,5 @@
 Top: placement target met, bank pins' slew, bank write registers
-===============================================================
+================================================================
 
 Run 29's placement read -139.8 ps in ``make place-timing`` and -85.5 ps in
 flat timing, in the top's own input paths. This record covers three
