@@ -36,48 +36,37 @@ module grf_operand #(
   output logic                              op_nat
 );
 
-  localparam int NAT_HALF = 1;
+  // one group for each byte and one for NaT
+  logic [8:0][7:0] next_group;
 
-  // Each half of the word keeps its own copy of the R3 number, so that the
-  // late result numbers are compared next to the bits they select and each
-  // match spreads over half the die at most. The keep attribute stops
-  // synthesis from merging the copies. NaT, in the middle of the die,
-  // shares the copy of the upper half.
-  logic [1:0][6:0] half_num;
-  logic [1:0][7:0] in_match;
+  for (genvar k = 0; k < 9; k++) begin : g_group
+    localparam int WIDTH = k < 8 ? 8 : 1;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
+    // Each byte group, and NaT, keeps its own copy of the R3 number and its
+    // compares, so that every match is made beside the bits it selects and
+    // no copy crosses the die. The keep attribute stops synthesis from
+    // merging the copies.
+    logic [6:0]                r3_num;
+    logic [7:0]                in_match;
+    logic [WB_STAGES-1:0][7:0] old_match;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      if (advance[4 * h]) begin
-        half_num[h] <= r2_num;
+      if (advance[k]) begin
+        r3_num <= r2_num;
       end
     end
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        in_match[h][j] = in_num[j] == half_num[h];
+        in_match[j] = in_num[j] == r3_num;
+      end
+      for (int s = 0; s < WB_STAGES; s++) begin
+        for (int j = 0; j < 8; j++) begin
+          old_match[s][j] = wbq_valid[s][j] && wbq_num[s][j] == r3_num;
+        end
       end
     end
-  end
-
-  // The registered entries are early, so one compare serves all bytes.
-  logic [WB_STAGES-1:0][7:0] old_match;
-
-  always_comb begin
-    for (int s = 0; s < WB_STAGES; s++) begin
-      for (int j = 0; j < 8; j++) begin
-        old_match[s][j] = wbq_valid[s][j] && wbq_num[s][j] == half_num[NAT_HALF];
-      end
-    end
-  end
-
-  // one group for each byte and one for NaT
-  logic [8:0][7:0] next_group;
-
-  for (genvar k = 0; k < 9; k++) begin : g_group
-    localparam int HALF = k < 8 ? k / 4 : NAT_HALF;
-    localparam int WIDTH = k < 8 ? 8 : 1;
 
     logic [WIDTH-1:0]       base_lane [4];
     logic [WIDTH-1:0]       old_lane [WB_STAGES][8];
@@ -133,7 +122,7 @@ module grf_operand #(
         taken = taken || stage_any;
       end
       for (int b = 0; b < 4; b++) begin
-        base_pick[b] = advance[k] && !taken && half_num[HALF][1:0] == 2'(b);
+        base_pick[b] = advance[k] && !taken && r3_num[1:0] == 2'(b);
       end
 
       early = {WIDTH{!advance[k]}} & current;
@@ -174,7 +163,7 @@ module grf_operand #(
       logic [1:0] present;
       logic [1:0] hit;
 
-      assign present = in_match[HALF][2 * m +: 2] & in_enable[2 * m +: 2];
+      assign present = in_match[2 * m +: 2] & in_enable[2 * m +: 2];
       assign hit = present & {1'b1, in_older_live[m][k]};
       assign pair_value[m] = ({WIDTH{hit[1]}} & in_lane[2 * m + 1]) | ({WIDTH{hit[0]}} & in_lane[2 * m]);
       assign pair_none[m] = present == 2'b00;

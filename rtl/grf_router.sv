@@ -182,16 +182,13 @@ module grf_router #(
   logic [7:0][7:0]      feed_be;
   logic [7:0][63:0]     feed_data;
   logic [7:0]           feed_nat;
-  logic [3:0][1:0][7:0] feed_pick;
+  logic [8:0][3:0][1:0][7:0] feed_pick;
   logic                 feed_open;
 
   // Stall on what the last stage takes when it empties. The picks leave
   // accept out and the write enables apply it, so that the late reset input
   // stays off the wide data selects.
   if (WB_STAGES == 1) begin : g_feed_input
-    logic [7:0]      pick_valid;
-    logic [7:0]      pick_pred;
-    logic [7:0][1:0] pick_bank;
     logic [7:0]      count_valid;
     logic [7:0]      count_pred;
     logic [7:0][1:0] count_bank;
@@ -203,8 +200,8 @@ module grf_router #(
     assign feed_data = wb_data;
     assign feed_nat = wb_nat;
 
-    // The count and the picks take copies of the result inputs of their
-    // own, so that neither shares its bank decode with the other logic.
+    // The count takes copies of the result inputs of its own, so that it
+    // shares its bank decode with no other logic.
     for (genvar j = 0; j < 8; j++) begin : g_count_input
       BUFx2_ASAP7_75t_L u_valid (
         .A (wb_valid[j]),
@@ -224,25 +221,6 @@ module grf_router #(
       end
     end
 
-    for (genvar j = 0; j < 8; j++) begin : g_pick_input
-      BUFx2_ASAP7_75t_L u_valid (
-        .A (wb_valid[j]),
-        .Y (pick_valid[j])
-      );
-
-      BUFx2_ASAP7_75t_L u_pred (
-        .A (wb_pred[j]),
-        .Y (pick_pred[j])
-      );
-
-      for (genvar k = 0; k < 2; k++) begin : g_bank
-        BUFx2_ASAP7_75t_L u_bank (
-          .A (wb_num[j][k]),
-          .Y (pick_bank[j][k])
-        );
-      end
-    end
-
     // count the results of each bank
     always_comb begin
       for (int b = 0; b < 4; b++) begin
@@ -253,33 +231,65 @@ module grf_router #(
       end
     end
 
-    // The results arrive late, so the first and second result of each bank
-    // are found from the lower slots of that bank, not from in_rank. The
-    // keep attribute holds the decode and the two counts of lower slots
-    // apart, so that mapping keeps the picks shallow.
-    (* keep *) logic [3:0][7:0] pick_take;
-    (* keep *) logic [3:0][7:0] below_one;
-    (* keep *) logic [3:0][7:0] below_two;
+    // Each byte group of the write data, and group 8 for the index, byte
+    // enables, NaT and write enable, decodes the picks from copies of the
+    // result inputs of its own, so that each copy is placed with the selects
+    // it drives and no pick crosses the die. The results arrive late, so the
+    // first and second result of each bank are found from the lower slots
+    // of that bank, not from in_rank. The keep attribute holds the copies,
+    // the decode and the two counts of lower slots apart, so that mapping
+    // keeps the picks shallow.
+    for (genvar g = 0; g < 9; g++) begin : g_pick_group
+      logic [7:0]      pick_valid;
+      logic [7:0]      pick_pred;
+      logic [7:0][1:0] pick_bank;
 
-    always_comb begin
-      for (int b = 0; b < 4; b++) begin
-        for (int j = 0; j < 8; j++) begin
-          logic [7:0] below;
-          pick_take[b][j] = pick_valid[j] && pick_pred[j] && pick_bank[j] == 2'(b);
-          below = pick_take[b] & 8'((1 << j) - 1);
-          below_one[b][j] = below != 8'd0;
-          below_two[b][j] = two_or_more(below);
+      for (genvar j = 0; j < 8; j++) begin : g_pick_input
+        BUFx2_ASAP7_75t_L u_valid (
+          .A (wb_valid[j]),
+          .Y (pick_valid[j])
+        );
+
+        BUFx2_ASAP7_75t_L u_pred (
+          .A (wb_pred[j]),
+          .Y (pick_pred[j])
+        );
+
+        for (genvar k = 0; k < 2; k++) begin : g_bank
+          BUFx2_ASAP7_75t_L u_bank (
+            .A (wb_num[j][k]),
+            .Y (pick_bank[j][k])
+          );
         end
       end
-    end
 
-    always_comb begin
-      for (int b = 0; b < 4; b++) begin
-        for (int j = 0; j < 8; j++) begin
-          feed_pick[b][0][j] = pick_take[b][j] && !below_one[b][j];
-          feed_pick[b][1][j] = pick_take[b][j] && below_one[b][j] && !below_two[b][j];
+      (* keep *) logic [3:0][7:0] pick_take;
+      (* keep *) logic [3:0][7:0] below_one;
+      (* keep *) logic [3:0][7:0] below_two;
+      logic [3:0][1:0][7:0]       group_pick;
+
+      always_comb begin
+        for (int b = 0; b < 4; b++) begin
+          for (int j = 0; j < 8; j++) begin
+            logic [7:0] below;
+            pick_take[b][j] = pick_valid[j] && pick_pred[j] && pick_bank[j] == 2'(b);
+            below = pick_take[b] & 8'((1 << j) - 1);
+            below_one[b][j] = below != 8'd0;
+            below_two[b][j] = two_or_more(below);
+          end
         end
       end
+
+      always_comb begin
+        for (int b = 0; b < 4; b++) begin
+          for (int j = 0; j < 8; j++) begin
+            group_pick[b][0][j] = pick_take[b][j] && !below_one[b][j];
+            group_pick[b][1][j] = pick_take[b][j] && below_one[b][j] && !below_two[b][j];
+          end
+        end
+      end
+
+      assign feed_pick[g] = group_pick;
     end
 
     assign feed_open = accept;
@@ -301,16 +311,22 @@ module grf_router #(
       end
     end
 
+    // The stage's picks leave flops early in the cycle, so one decode
+    // serves every byte group.
+    logic [3:0][1:0][7:0] stage_pick;
+
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         for (int p = 0; p < 2; p++) begin
           for (int j = 0; j < 8; j++) begin
-            feed_pick[b][p][j] = wbq_valid[LAST - 1][j] && feed_num[j][1:0] == 2'(b)
-                              && wbq_rank[LAST - 1][j] == 3'(p);
+            stage_pick[b][p][j] = wbq_valid[LAST - 1][j] && feed_num[j][1:0] == 2'(b)
+                               && wbq_rank[LAST - 1][j] == 3'(p);
           end
         end
       end
     end
+
+    assign feed_pick = {9{stage_pick}};
 
     assign feed_open = 1'b1;
     assign held_set = drain ? feed_held : stay_held;
@@ -453,7 +469,7 @@ module grf_router #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 2; p++) begin
-        wr_en_next[b][p] = !reset && (drain ? feed_open && feed_pick[b][p] != 8'd0 : left_pick[b][p] != 8'd0);
+        wr_en_next[b][p] = !reset && (drain ? feed_open && feed_pick[8][b][p] != 8'd0 : left_pick[b][p] != 8'd0);
       end
     end
   end
@@ -470,25 +486,8 @@ module grf_router #(
 
   // The picks of the results are late, so their data is merged in pairs
   // and then in one OR, not in a chain. The keep attribute holds the pairs
-  // apart for the mapper. Each pick drives the 64 data selects through a
-  // buffer cell for each byte, which placement puts beside that byte's
-  // selects. Design repair would otherwise string the selects of the whole
-  // width on one chain of buffers.
-  logic [3:0][1:0][7:0][7:0] feed_pick_byte;
+  // apart for the mapper.
   (* keep *) logic [3:0][1:0][3:0][63:0] feed_data_pair;
-
-  for (genvar b = 0; b < 4; b++) begin : g_pick_bank
-    for (genvar p = 0; p < 2; p++) begin : g_pick_port
-      for (genvar k = 0; k < 8; k++) begin : g_pick_byte
-        for (genvar j = 0; j < 8; j++) begin : g_pick_entry
-          BUFx4f_ASAP7_75t_L u_pick (
-            .A (feed_pick[b][p][j]),
-            .Y (feed_pick_byte[b][p][k][j])
-          );
-        end
-      end
-    end
-  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -496,8 +495,8 @@ module grf_router #(
         feed_data_pick[b][p] = '0;
         for (int m = 0; m < 4; m++) begin
           for (int k = 0; k < 8; k++) begin
-            feed_data_pair[b][p][m][8 * k +: 8] = ({8{feed_pick_byte[b][p][k][2 * m + 1]}} & feed_data[2 * m + 1][8 * k +: 8])
-                                               | ({8{feed_pick_byte[b][p][k][2 * m]}} & feed_data[2 * m][8 * k +: 8]);
+            feed_data_pair[b][p][m][8 * k +: 8] = ({8{feed_pick[k][b][p][2 * m + 1]}} & feed_data[2 * m + 1][8 * k +: 8])
+                                               | ({8{feed_pick[k][b][p][2 * m]}} & feed_data[2 * m][8 * k +: 8]);
           end
           feed_data_pick[b][p] = feed_data_pick[b][p] | feed_data_pair[b][p][m];
         end
@@ -516,9 +515,9 @@ module grf_router #(
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 2; p++) begin
         for (int j = 0; j < 8; j++) begin
-          feed_idx[b][p] = feed_idx[b][p] | ({5{feed_pick[b][p][j]}} & feed_num[j][6:2]);
-          feed_be_pick[b][p] = feed_be_pick[b][p] | ({8{feed_pick[b][p][j]}} & feed_be[j]);
-          feed_nat_pick[b][p] = feed_nat_pick[b][p] | (feed_pick[b][p][j] & feed_nat[j]);
+          feed_idx[b][p] = feed_idx[b][p] | ({5{feed_pick[8][b][p][j]}} & feed_num[j][6:2]);
+          feed_be_pick[b][p] = feed_be_pick[b][p] | ({8{feed_pick[8][b][p][j]}} & feed_be[j]);
+          feed_nat_pick[b][p] = feed_nat_pick[b][p] | (feed_pick[8][b][p][j] & feed_nat[j]);
           left_idx[b][p] = left_idx[b][p] | ({5{left_pick[b][p][j]}} & last_num[j][6:2]);
           left_be[b][p] = left_be[b][p] | ({8{left_pick[b][p][j]}} & last_be[j]);
           left_data[b][p] = left_data[b][p] | ({64{left_pick[b][p][j]}} & last_data[j]);
