@@ -3,6 +3,9 @@
   "files": [
     "rtl/grf_clock_gate.sv",
     "rtl/grf_sync.sv",
+    "rtl/grf_buffer.sv",
+    "rtl/grf_and_or.sv",
+    "rtl/grf_nor.sv",
     "rtl/grf_sram_256x64.sv",
     "rtl/grf_sram_64x21.sv",
     "rtl/grf_select.sv",

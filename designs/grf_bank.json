@@ -19,6 +19,9 @@
     "top": "grf_tb",
     "files": [
       "rtl/grf_sync.sv",
+      "rtl/grf_buffer.sv",
+      "rtl/grf_and_or.sv",
+      "rtl/grf_nor.sv",
       "rtl/grf_sram_64x21.sv",
       "rtl/grf_issue.sv",
       "rtl/grf_router.sv",

@@ -86,11 +86,11 @@ module grf #(
   // gate, on its fast input.
   assign stall_set = !rst_n || reset || router_held_set || rse_busy_next || dbg_busy_next;
 
-  AO21x2_ASAP7_75t_L u_stall_next (
-    .A1 (router_held_open),
-    .A2 (router_crowded),
-    .B  (stall_set),
-    .Y  (stall_next)
+  grf_and_or u_stall_next (
+    .a1 (router_held_open),
+    .a2 (router_crowded),
+    .b  (stall_set),
+    .y  (stall_next)
   );
 
   // The stall register is copied for the port, each bank's hold pin, each

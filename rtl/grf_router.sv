@@ -203,20 +203,20 @@ module grf_router #(
     // The count takes copies of the result inputs of its own, so that it
     // shares its bank decode with no other logic.
     for (genvar j = 0; j < 8; j++) begin : g_count_input
-      BUFx2_ASAP7_75t_L u_valid (
-        .A (wb_valid[j]),
-        .Y (count_valid[j])
+      grf_buffer u_valid (
+        .a (wb_valid[j]),
+        .y (count_valid[j])
       );
 
-      BUFx2_ASAP7_75t_L u_pred (
-        .A (wb_pred[j]),
-        .Y (count_pred[j])
+      grf_buffer u_pred (
+        .a (wb_pred[j]),
+        .y (count_pred[j])
       );
 
       for (genvar k = 0; k < 2; k++) begin : g_bank
-        BUFx2_ASAP7_75t_L u_bank (
-          .A (wb_num[j][k]),
-          .Y (count_bank[j][k])
+        grf_buffer u_bank (
+          .a (wb_num[j][k]),
+          .y (count_bank[j][k])
         );
       end
     end
@@ -245,20 +245,20 @@ module grf_router #(
       logic [7:0][1:0] pick_bank;
 
       for (genvar j = 0; j < 8; j++) begin : g_pick_input
-        BUFx2_ASAP7_75t_L u_valid (
-          .A (wb_valid[j]),
-          .Y (pick_valid[j])
+        grf_buffer u_valid (
+          .a (wb_valid[j]),
+          .y (pick_valid[j])
         );
 
-        BUFx2_ASAP7_75t_L u_pred (
-          .A (wb_pred[j]),
-          .Y (pick_pred[j])
+        grf_buffer u_pred (
+          .a (wb_pred[j]),
+          .y (pick_pred[j])
         );
 
         for (genvar k = 0; k < 2; k++) begin : g_bank
-          BUFx2_ASAP7_75t_L u_bank (
-            .A (wb_num[j][k]),
-            .Y (pick_bank[j][k])
+          grf_buffer u_bank (
+            .a (wb_num[j][k]),
+            .y (pick_bank[j][k])
           );
         end
       end
@@ -336,11 +336,11 @@ module grf_router #(
 
   // End the hold flag in a gate of its own with the count on the late
   // input, so that mapping keeps the flops' terms ahead of the count.
-  AO21x2_ASAP7_75t_L u_held (
-    .A1 (held_open),
-    .A2 (crowded),
-    .B  (held_set),
-    .Y  (held_next)
+  grf_and_or u_held (
+    .a1 (held_open),
+    .a2 (crowded),
+    .b  (held_set),
+    .y  (held_next)
   );
 
   // stage valid bits after this cycle

@@ -960,27 +960,6 @@ module grf_rse (
 
   assign nat_we = nat_wr_q;
 
-  // Pass the write data through two buffer cells. The macros' data pins
-  // need 50 ps of hold, more than a flop and its output inverter give at
-  // the fast corner, and synthesis would remove buffers written as logic.
-  logic [1:0][20:0] nat_wdata;
-
-  for (genvar m = 0; m < 2; m++) begin : g_nat_wdata
-    for (genvar b = 0; b < 21; b++) begin : g_bit
-      logic delayed;
-
-      BUFx2_ASAP7_75t_L u_hold (
-        .A (nat_wr_data_q[m][b]),
-        .Y (delayed)
-      );
-
-      BUFx2_ASAP7_75t_L u_hold_last (
-        .A (delayed),
-        .Y (nat_wdata[m][b])
-      );
-    end
-  end
-
   // Word w is in macro w mod 2 at address w div 2, so two consecutive
   // words can always be read together.
   for (genvar m = 0; m < 2; m++) begin : g_nat
@@ -989,7 +968,7 @@ module grf_rse (
       .ce    (nat_ce[m]),
       .we    (nat_we[m]),
       .addr  (nat_addr[m]),
-      .wdata (nat_wdata[m]),
+      .wdata (nat_wr_data_q[m]),
       .rdata (nat_rdata[m])
     );
   end
@@ -1220,10 +1199,10 @@ module grf_rse (
 
   assign ready_block = !ready_next;
 
-  NOR2x2_ASAP7_75t_L u_ready (
-    .A (ready_block),
-    .B (stall_next),
-    .Y (ready_d)
+  grf_nor u_ready (
+    .a (ready_block),
+    .b (stall_next),
+    .y (ready_d)
   );
 
   always_ff @(posedge clk) begin

@@ -9,15 +9,6 @@ module BUFx2_ASAP7_75t_L (
 
 endmodule
 
-module BUFx4f_ASAP7_75t_L (
-  output Y,
-  input  A
-);
-
-  assign Y = A;
-
-endmodule
-
 module AO22x1_ASAP7_75t_L (
   output Y,
   input  A1,
