@@ -54,9 +54,9 @@ Units
        and the held-write count that sets ``stall``
    * - ``grf_operand``
      - top
-     - One per read port: two copies of the R3 read number (one per half
-       word), bank select, bypass from the write-back stages and the result
-       inputs, and R4
+     - One per read port: nine copies of the R3 read number (one for each
+       byte group and one for NaT) with their compares, bank select, bypass
+       from the write-back stages and the result inputs, and R4
    * - ``grf_rse``
      - top
      - Spill, fill, eviction and refill, NaT words in two
@@ -79,6 +79,10 @@ Units
      - both
      - Wrappers of the clock gate cell, the two-stage synchroniser and the
        SRAM macros
+   * - ``grf_buffer``, ``grf_and_or``, ``grf_nor``
+     - top
+     - Wrappers of the kit's ``BUFx2``, ``AO21x2`` and ``NOR2x2`` cells that
+       the top places by hand
    * - ``grf_select``
      - bank
      - A late two-way select built of the kit's AO22 cells, by which
@@ -272,11 +276,16 @@ No late signal should cross the die ahead of its last gates. The stall
 register is copied for the ``stall`` port, each bank's ``hold`` pin, each
 operand byte group, the issue stage and the rest of the spine, and the
 router's drain flag for each byte group, so that every copy is placed near
-its loads. Each operand compares the result numbers against a copy of its
-R3 number in each half of the word. The router's write-port selects leave
-out ``accept`` and reset, which only the write enables take, so a data
-register may load a value whose enable is low. The synthesis keeps these
-copies apart by a keep attribute on their registers.
+its loads. Each byte group of an operand, and its NaT bit, has its own copy
+of the R3 number, which is compared there with the WB1 entries and the
+result numbers, so no match drives selects outside its own byte. The
+router likewise decodes its picks once for each byte group of the write
+data and once for the index, byte enables, NaT and write enable, each copy
+from its own buffered copies of the result inputs. The router's write-port
+selects leave out ``accept`` and reset, which only the write enables take,
+so a data register may load a value whose enable is low. The synthesis
+keeps the register copies apart by a keep attribute on their registers,
+and the decode copies by their separate input buffers.
 
 The results of one cycle reach R4 in a tree rather than a chain. The
 router gives one live bit for each result pair and byte group, cleared
@@ -287,7 +296,9 @@ write-back entry carries a registered live bit for each byte group, so
 older entries are picked by a plain OR, and R4 has no load enable: a
 stalled byte group takes its held value through the early leg. The debug
 write's data selects have an enable register of their own, apart from the
-one that drives the bank's write enable and index. The router's picks reach
-each byte through a buffer of their own, and the NaT write data passes two
-buffer cells for the 50 ps of hold that the NaT SRAMs need. These are kit
-cells in the RTL, since synthesis removes buffers written as logic.
+one that drives the bank's write enable and index. The buffers on the
+router's inputs, and the last gates of the stall, of the router's hold flag
+and of the RSE's ready, are kit cells behind wrappers of their own, since
+synthesis removes buffers written as logic and would fold the gates into
+the logic ahead of them. The 50 ps of hold that the NaT SRAMs' data pins
+need is left to the flow's hold repair.
