@@ -162,8 +162,9 @@ $(PNR_BUILD)/grf/5_route.odb: $(PNR_BUILD)/grf/.5_route.sha
 	$(call pnr_run,grf,detail_route,5_route,PNR_ROUTE_ROUNDS=$(PNR_ROUTE_ROUNDS))
 
 # Repair on the routed wires, with only the nets that it touches routed
-# again. The final stage does not take it yet: on run 27's routed database
-# its detailed route began with 63,979 violations (runs record r18).
+# again. On run 27's routed database a trial of it began its detailed route
+# with 63,979 violations and was stopped after that round (runs record r18);
+# the final stage takes it from run 33 on.
 $(PNR_BUILD)/grf/.5_eco.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/eco_route.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)
 	$(call pnr_stamp,$(PNR_SETTINGS_grf))
@@ -171,7 +172,7 @@ $(PNR_BUILD)/grf/.5_eco.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/e
 $(PNR_BUILD)/grf/5_eco.odb: $(PNR_BUILD)/grf/.5_eco.sha
 	$(call pnr_run,grf,eco_route,5_eco)
 
-$(PNR_BUILD)/grf/.6_final.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/finish.tcl $(PNR_ROOT)/flow/final.tcl \
+$(PNR_BUILD)/grf/.6_final.sha: $(PNR_BUILD)/grf/5_eco.odb $(PNR_ROOT)/flow/grf/finish.tcl $(PNR_ROOT)/flow/final.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)
 	$(call pnr_stamp,$(PNR_SETTINGS_grf))
 

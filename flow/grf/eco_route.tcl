@@ -59,7 +59,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_constraints $sdc
+read_top_constraints $sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -161,7 +161,7 @@ if {[llength $unguided] > 0} {
 }
 
 # Detailed route on the kept wires, then the markers that are left
-set rounds [env_or PNR_ECO_ROUNDS 9]
+set rounds [env_or PNR_ECO_ROUNDS 15]
 set edited $build_dir/5_eco_edited.odb
 set result $build_dir/5_eco_route.txt
 proc route_edited {} {
