@@ -81,7 +81,7 @@ $(PNR_BUILD)/grf_bank/3_place.odb: $(PNR_BUILD)/grf_bank/.3_place.sha
 	$(call pnr_run,grf_bank,place,3_place)
 
 $(PNR_BUILD)/grf_bank/.abstract.sha: $(PNR_BUILD)/grf_bank/$(PNR_ABSTRACT_STAGE).odb $(PNR_SDC_FILES_grf_bank) \
-    $(PNR_LIB) $(PNR_ROOT)/flow/grf_bank/setup.tcl $(PNR_ROOT)/flow/grf_bank/abstract.tcl pnr-force
+    $(PNR_LIB) $(PNR_ROOT)/flow/grf_bank/setup.tcl $(PNR_ROOT)/flow/grf_bank/abstract.tcl $(PNR_ROOT)/flow/views.tcl pnr-force
 	$(call pnr_stamp,$(PNR_SETTINGS_grf_bank) $(PNR_ABSTRACT_STAGE))
 
 # One session for each corner's view
