@@ -156,7 +156,11 @@ def main():
     parser = argparse.ArgumentParser(description="Count banned cells and the Vt mix of a netlist.")
     parser.add_argument("netlist", help="structural Verilog")
     parser.add_argument("--list", default=str(ROOT / "build/lib/dont_use.txt"), help="don't-use list")
+    parser.add_argument("--check", choices=("all", "banned", "vt-mix"), default="all",
+                        help="report and judge banned cells, the Vt mix or both")
     args = parser.parse_args()
+    banned_check = args.check in ("all", "banned")
+    mix_check = args.check in ("all", "vt-mix")
 
     # read the don't-use list
     list_path = Path(args.list)
@@ -185,10 +189,12 @@ def main():
 
     # banned instances
     used = {cell: count for cell, count in cells.items() if cell in banned}
-    for cell, count in sorted(used.items()):
-        print(f"cell_report:   banned {cell:<28} {count:7d}")
     banned_total = sum(used.values())
-    print(f"cell_report: banned instances {banned_total}")
+    if banned_check:
+        print(f"cell_report: don't-use list {list_path}, {len(banned)} cells")
+        for cell, count in sorted(used.items()):
+            print(f"cell_report:   banned {cell:<28} {count:7d}")
+        print(f"cell_report: banned instances {banned_total}")
 
     # Vt mix of the standard cells
     mix = Counter()
@@ -201,20 +207,23 @@ def main():
             others[cell] += count
     standard = sum(mix.values())
     buffers = sum(count for cell, count in cells.items() if STD_CELL.match(cell) and cell.startswith(("BUF", "TIE")))
-    for vt in FLAVOURS:
-        share = 100.0 * mix[vt] / standard if standard else 0.0
-        print(f"cell_report:   {vt:<5} {mix[vt]:7d}  {share:5.1f}%")
+    if mix_check:
+        for vt in FLAVOURS:
+            share = 100.0 * mix[vt] / standard if standard else 0.0
+            print(f"cell_report:   {vt:<5} {mix[vt]:7d}  {share:5.1f}%")
     print(f"cell_report: standard cells {standard}, of which {standard - buffers} without buffers and ties")
     for cell, count in sorted(others.items()):
         print(f"cell_report:   macro or block {cell} {count}")
+    if mix_check:
+        print(f"cell_report: SLVT limit {SLVT_LIMIT_PCT:.0f}% of standard cells")
 
     # verdict
     problems = []
-    if banned_total:
+    if banned_check and banned_total:
         problems.append(f"{banned_total} instances of don't-use cells")
     if not standard:
         problems.append("no standard cells in the netlist")
-    elif 100.0 * mix["SL"] / standard > SLVT_LIMIT_PCT:
+    elif mix_check and 100.0 * mix["SL"] / standard > SLVT_LIMIT_PCT:
         problems.append(f"SLVT share {100.0 * mix['SL'] / standard:.1f}% is over {SLVT_LIMIT_PCT:.0f}%")
     if problems:
         fail("; ".join(problems))
