@@ -84,3 +84,30 @@ place-timing: place-grf_bank place-grf
 		if [ $$status -ne 0 ]; then failed=$$((failed + 1)); fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "place-timing: $$failed of the levels missed or failed"; exit 1; fi
+
+# Clock arrival at the port registers of one level's final layout, at one
+# corner. The top's report adds the bank's own report of the same corner,
+# so run LEVEL=grf_bank first.
+.PHONY: port-clocks
+LEVEL ?= grf
+CORNER ?= SS
+PORT_CLOCKS_DIR ?= $(BUILD)/$(LEVEL)
+PORT_CLOCKS_BANK_DIR ?= $(BUILD)/grf_bank
+PORT_CLOCKS_OUT ?= $(BUILD)/port_clocks
+PORT_CLOCKS_THREADS ?= 2
+
+port-clocks:
+	@mkdir -p $(PORT_CLOCKS_OUT); \
+	log=$(PORT_CLOCKS_OUT)/$(LEVEL)_$(CORNER).log; \
+	echo "port-clocks: $(LEVEL) at $(CORNER), log in $$log"; \
+	PORT_CLOCKS_LEVEL=$(LEVEL) PORT_CLOCKS_CORNER=$(CORNER) PORT_CLOCKS_ODB=$(PORT_CLOCKS_DIR)/6_final.odb \
+		PORT_CLOCKS_BANK_LIB=$(PORT_CLOCKS_BANK_DIR)/grf_bank_$(CORNER).lib \
+		PORT_CLOCKS_BANK_REPORT=$(PORT_CLOCKS_OUT)/grf_bank_$(CORNER).rpt \
+		PORT_CLOCKS_REPORT=$(PORT_CLOCKS_OUT)/$(LEVEL)_$(CORNER).rpt PORT_CLOCKS_THREADS=$(PORT_CLOCKS_THREADS) \
+		openroad -no_init -no_splash -threads $(PORT_CLOCKS_THREADS) -exit scripts/port_clocks.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep '^port_clocks:' $$log; \
+	if [ $$status -ne 0 ] || [ ! -s $(PORT_CLOCKS_OUT)/$(LEVEL)_$(CORNER).rpt ]; then \
+		grep -v '^port_clocks:' $$log | tail -n 5; echo "port-clocks: $(LEVEL) at $(CORNER) failed (exit $$status)"; exit 1; \
+	fi; \
+	echo "port-clocks: report in $(PORT_CLOCKS_OUT)/$(LEVEL)_$(CORNER).rpt"
