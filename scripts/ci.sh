@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 jobs=8
+function_jobs=4
 passed=0
 failed=0
 failures=()
@@ -28,9 +29,22 @@ step() {
 # check the tools that every step needs
 step tools bash -c 'for tool in signoff yosys openroad sta verilator iverilog; do command -v $tool >/dev/null || { echo "missing tool: $tool"; exit 1; }; done'
 
-# lock, design, bench, mutants and coverage at both levels (coverage from RTL freeze on)
-step function_grf_bank signoff run signoff/grf_bank.toml -j $jobs --only lock,design,bench,mutants,coverage --out build/ci/function_grf_bank
-step function_grf signoff run signoff/grf.toml -j $jobs --only lock,design,bench,mutants,coverage --out build/ci/function_grf
+# Start the function checks of both levels in the background: lock, design,
+# bench, mutants and coverage (coverage from RTL freeze on). They share the
+# cores with the flow steps below and are counted at the end.
+mkdir -p build/ci
+background=()
+for level in grf_bank grf; do
+    log=build/ci/function_$level.log
+    echo "== function_$level: started in the background, log in $log"
+    ( start=$SECONDS
+      signoff run signoff/$level.toml -j $function_jobs --only lock,design,bench,mutants,coverage \
+          --out build/ci/function_$level > $log 2>&1
+      status=$?
+      echo "elapsed $((SECONDS - start))" >> $log
+      exit $status ) &
+    background+=("$level:$!")
+done
 
 # synthesis of both levels, the bank's flow through global placement
 step synthesis make -s synth-grf_bank synth-grf
@@ -46,6 +60,22 @@ step early_grf signoff run signoff/grf.toml -j $jobs --early build/grf/1_synth.v
 
 # four-state check after reset
 step xcheck make -s xcheck
+
+# collect the function checks
+for entry in "${background[@]}"; do
+    level=${entry%%:*}
+    echo "== function_$level: waiting"
+    if wait "${entry##*:}"; then
+        passed=$((passed + 1))
+        result=passed
+    else
+        failed=$((failed + 1))
+        failures+=("function_$level")
+        result=FAILED
+    fi
+    grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF|  +note)' build/ci/function_$level.log
+    echo "== function_$level $result in $(sed -n 's/^elapsed //p' build/ci/function_$level.log) s"
+done
 
 echo
 if [ $failed -ne 0 ]; then
