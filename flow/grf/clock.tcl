@@ -5,7 +5,7 @@ set_thread_count $threads
 
 read_kit $corners
 read_db $build_dir/3_place.odb
-read_constraints $sdc
+read_top_constraints $sdc
 routing_settings
 
 # Tree settings: M5 clock wires and strong buffers of the flops' flavour
@@ -140,7 +140,7 @@ progress cts "tree built, $tree_cells cells"
 # so it is read once the wires are estimated; it also resets the clock wires.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $sdc
+read_top_constraints $sdc
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

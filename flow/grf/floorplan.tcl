@@ -7,7 +7,7 @@ read_kit $corners
 require_file $netlist
 read_verilog $netlist
 link_design $design
-read_constraints $sdc
+read_top_constraints $sdc
 
 # Size the die from the bank outline
 set bank [[ord::get_db] findMaster $bank_master]
@@ -79,23 +79,33 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
-# M6 straps in the spine only, clear of the banks' reserved bands
-set core_y0 [dbu_to_um [[$block getCoreArea] yMin]]
-set m6_offset [expr {$spine_y0 - $core_y0 + 1.0}]
-set m6_count [expr {int(($spine_y1 - $spine_y0 - 2.0) / $m6_pitch) + 1}]
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
-  -offset $m6_offset -number_of_straps $m6_count
 # Centre an M7 pair on the NaT SRAMs' column, because their own grid's M6
-# stripes reach no other strap
+# stripes reach no other strap. Put its left edge half way between two
+# tracks, which leaves the same clearance to the nearest free track on both
+# sides.
 set nat_ram [lindex [macro_insts $nat_master] 0]
 set nat_x [lindex [dict get [planned_macros] [$nat_ram getName]] 0]
 set nat_width [dbu_to_um [[$nat_ram getMaster] getWidth]]
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
-set m7_offset [expr {fmod($nat_x + ($nat_width - $m7_pair) / 2 - $core_x0, $m7_pitch)}]
+set m7_left [expr {$nat_x + ($nat_width - $m7_pair) / 2}]
+set m7_phase [expr {$m7_track_offset + $m7_track_pitch / 2}]
+set m7_left [expr {$m7_phase + $m7_track_pitch * round(($m7_left - $m7_phase) / $m7_track_pitch)}]
+set core_y0 [dbu_to_um [[$block getCoreArea] yMin]]
+
+# pdngen's offset places the first strap's centre, not its edge (the first
+# trial came out 0.272 um to the left)
+set m7_offset [expr {fmod($m7_left + $m7_width / 2 - $core_x0, $m7_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+
+# M6 straps in the spine only, clear of the banks' reserved bands
+set m6_offset [expr {$spine_y0 - $core_y0 + 1.0}]
+set m6_count [expr {int(($spine_y1 - $spine_y0 - 2.0) / $m6_pitch) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset $m6_offset -number_of_straps $m6_count
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset [format %.3f $m7_offset]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
@@ -121,4 +131,36 @@ add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6
 pdngen
 
 check_supply_pins 1
+
+# Check the left edge of each M7 pair against the tracks
+set edges {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend edges [$box xMin]
+      }
+    }
+  }
+}
+set pairs {}
+foreach edge [lsort -integer -unique $edges] {
+  if {[llength $pairs] == 0 || $edge - [lindex $pairs end] > [um $m7_pair]} {
+    lappend pairs $edge
+  }
+}
+if {[llength $pairs] == 0} {
+  error "no M7 straps"
+}
+set edges $pairs
+set track [um $m7_track_pitch]
+foreach edge $edges {
+  if {($edge - [um $m7_phase]) % $track != 0} {
+    error "M7 strap edge at [dbu_to_um $edge] um is off the track grid"
+  }
+}
+if {[lsearch -exact $edges [um $m7_left]] < 0} {
+  error "no M7 pair at [format %.3f $m7_left] um over the NaT SRAMs"
+}
+puts [format "floorplan: %d M7 pairs, %.3f um apart, left edges half way between tracks" [llength $edges] $m7_pitch]
 save_stage 2_floorplan

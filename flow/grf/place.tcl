@@ -5,7 +5,7 @@ set_thread_count $threads
 
 read_kit $corners
 read_db $build_dir/2_floorplan.odb
-read_constraints $sdc
+read_top_constraints $sdc
 early_bank_clocks
 routing_settings
 
@@ -30,48 +30,100 @@ foreach name [dict keys $sync_flops] {
 scan_swap $flop_master $scan_master $scan_enable
 global_connect
 
+# Fence the debug slave's hclk logic at the east end beside its pins. Run 32
+# spread its registers from x 222 to 362 um, and three leaves of its tree
+# missed the 60 ps clock slew at TT.
+set block [ord::get_db_block]
+set fabric [fabric_cells $fabric_clock $fabric_port_pattern $fabric_grow_rounds]
+lassign [fabric_fence $fabric_port_pattern] fence_x0 fence_y0 fence_x1 fence_y1
+set region [odb::dbRegion_create $block fabric]
+odb::dbBox_create $region [um $fence_x0] [um $fence_y0] [um $fence_x1] [um $fence_y1]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region fabric]
+set fabric_area 0.0
+foreach inst $fabric {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set fabric_area [expr {$fabric_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+}
+set fence_area [expr {($fence_x1 - $fence_x0) * ($fence_y1 - $fence_y0)}]
+puts [format "place: fabric fence %.2f %.2f %.2f %.2f um, %d cells, %.1f um2, %.0f%% of the fence" \
+  $fence_x0 $fence_y0 $fence_x1 $fence_y1 [llength $fabric] $fabric_area [expr {100 * $fabric_area / $fence_area}]]
+if {$fabric_area > $fabric_fill_limit * $fence_area} {
+  error "the fabric's cells fill more than [expr {round(100 * $fabric_fill_limit)}]% of its fence"
+}
+
 # Global placement
 apply_dont_use
 global_placement -density $place_density {*}$place_options
 progress place "global placement"
 
-# Move the router's bank write registers onto the cell that drives their D.
-# The picks and data selects of the result inputs leave them no slack, while
-# the paths from them into the banks have the bank's write budget. Placed
-# for wire length, the registers sat beside the bank pins, up to 120 um from
-# their selects (30 fF, 240 ps of slew at D). On run 31's placement this
-# move with design repair and one repair round took the worst input path
-# from -74.5 to -48.5 ps (runs record r19).
-proc pull_to_driver {pattern} {
+# Dissolve the fence before legalization, which fails on a region over part
+# of the rows, and check that the cells stayed in it
+set outside 0
+foreach inst $fabric {
+  lassign [$inst getLocation] x y
+  if {$x < [um $fence_x0] || $x > [um $fence_x1] || $y < [um $fence_y0] || $y > [um $fence_y1]} {
+    incr outside
+  }
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+if {$outside > 0} {
+  error "$outside fabric cells were placed outside their fence"
+}
+
+# Place the router's bank write registers half way between the cell that
+# drives their D and the bank pins that their output loads. Run 31 moved
+# them onto their D drivers, which took the worst input path from -74.5 to
+# -48.5 ps at placement (runs record r19), but run 32 then read -124.6 ps
+# from them into the banks' clock gates in flat timing at SS.
+proc place_between {pattern} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $pattern [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm D] getNet]
     set driver NULL
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $iterm
       }
     }
     if {$driver eq "NULL"} {
       error "[$inst getName]: no cell drives its D"
     }
-    lassign [$driver getLocation] x y
+    set loads {}
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [iterm_xy $iterm]
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "[$inst getName]: its QN drives nothing"
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    set x [expr {round(($driver_x + $x / [llength $loads]) / 2)}]
+    set y [expr {round(($driver_y + $y / [llength $loads]) / 2)}]
     $inst setLocation $x $y
     incr moved
   }
   return $moved
 }
-set pulled 0
+set moved 0
 foreach pattern $bank_write_registers {
-  incr pulled [pull_to_driver $pattern]
+  incr moved [place_between $pattern]
 }
-if {$pulled != $bank_write_register_count} {
-  error "moved $pulled bank write registers, expected $bank_write_register_count"
+if {$moved != $bank_write_register_count} {
+  error "moved $moved bank write registers, expected $bank_write_register_count"
 }
-puts "place: $pulled bank write registers moved onto their D drivers"
+puts "place: $moved bank write registers half way between their D drivers and their loads"
 
 # Stitch by location: each clk chain runs through its top segment, then the
 # banks in the order that the netlist already connects

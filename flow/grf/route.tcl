@@ -6,7 +6,7 @@ set_thread_count $threads
 read_kit $corners
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
-read_constraints $sdc
+read_top_constraints $sdc
 set_propagated_clock [all_clocks]
 routing_settings
 set block [ord::get_db_block]
@@ -107,7 +107,7 @@ set overflow [route_globally "global route after repair"]
 # Timing on the global route. The SDC's budgets count from the registers'
 # mean clock arrival, so it is read again on these parasitics.
 estimate_parasitics -global_routing
-read_constraints $sdc
+read_top_constraints $sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   lassign [corner_slacks $corner] setup tns hold

@@ -17,7 +17,7 @@ set rtl_files [glob -nocomplain $root/rtl/*.sv]
 file mkdir $reports_dir
 
 # Kit, corners and macros; the banks from their placed abstract
-set threads [env_or PNR_THREADS 8]
+set threads [env_or PNR_THREADS 10]
 set corners {SS FF}
 set flavours {R L SL}
 set bank_master grf_bank
@@ -152,7 +152,15 @@ set m6_spacing 0.096
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.128
-set m7_pitch 10.8
+# The M7 pairs lie on the signal track grid: 168 tracks apart, so that every
+# pair has the same offset from the tracks. At 10.8 um each pair sat at its
+# own offset, and run 32's router and DRC deck found M7 spacing errors beside
+# the pairs over u_bank2 and u_bank3. A wire on a track must keep 72 nm from
+# a strap as wide as these, so a track centre within 88 nm of an edge stays free.
+set m7_track_pitch 0.064
+set m7_track_offset 0.016
+set m7_track_clearance 0.088
+set m7_pitch [expr {168 * $m7_track_pitch}]
 set m8_width 1.6
 set m8_spacing 0.4
 # M8 at 21.6 um left the NaT SRAMs' supply on one M6-M7 via under the nearest
@@ -197,6 +205,29 @@ proc routing_settings {} {
   set_layer_rc -layer M9 -resistance $::m9_resistance -capacitance 0.147
 }
 
+# Wire RC of the estimates. On run 32 the 200 worst routed endpoints read
+# 63 ps worse at sign-off than at global route and 136 ps worse than at
+# placement, mostly from wire the estimates undercounted (runs record r20).
+# Per unit of Steiner length the routed nets held 0.260 fF and 49 ohm, where
+# the kit's figures give 0.173 fF and 32 ohm, since they ran 1.20 times their
+# Steiner length at 0.217 fF/um. Fitted on the extracted nets layer by
+# layer, with vias, M2 to M6 carry more than the kit's table. M7 keeps it.
+set signal_wire_rc {0.049 0.260}
+set layer_wire_rc {M2 {0.068 0.212} M3 {0.044 0.168} M4 {0.027 0.245} M5 {0.024 0.214} M6 {0.013 0.230}}
+
+proc top_wire_rc {} {
+  dict for {layer rc} $::layer_wire_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+}
+
+# Read the SDC, then the top's wire RC over the kit's
+proc read_top_constraints {sdc} {
+  read_constraints $sdc
+  top_wire_rc
+}
+
 # Fail when a stage's congestion table gives the spare layer any demand
 proc check_spare_layer {table} {
   require_file $table
@@ -228,6 +259,113 @@ set place_density 0.42
 # Routability mode diverged here (GPL-0305) with the rows in the spine alone
 set place_options {}
 set setup_target -56.0
+# The debug slave's fence: its hclk registers and the logic between them and
+# the h ports, placed in a box at the east end of the spine over the h pins
+set fabric_port_pattern h*
+set fabric_grow_rounds 8
+set fabric_width 26.4
+set fabric_fill_limit 0.6
+
+# Location of a pin in dbu, or the centre of its cell where it has no shape
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Registers on the clock port's net, then, round by round, the cells whose
+# loads all lie in the set or on the ports, or whose drivers all do
+proc fabric_cells {clock port_pattern rounds} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      dict set members [[$iterm getInst] getName] 1
+    }
+  }
+  set seeds [dict size $members]
+  if {$seeds == 0} {
+    error "no registers on $clock"
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $members [$inst getName]] || [$master isBlock] || [$master isSequential]
+          || [$inst isFixed] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set loads_inside 1
+      set drivers_inside 1
+      set outputs 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set ends {}
+        foreach other [$net getITerms] {
+          if {$other ne $iterm} {
+            lappend ends [expr {[$other isOutputSignal] ? "driver" : "load"}] \
+              [dict exists $members [[$other getInst] getName]]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend ends port [string match $port_pattern [$bterm getName]]
+        }
+        foreach {kind inside} $ends {
+          if {[$iterm isOutputSignal]} {
+            if {$kind ne "driver" && !$inside} {
+              set loads_inside 0
+            }
+          } elseif {$kind ne "load" && !$inside} {
+            set drivers_inside 0
+          }
+        }
+        if {[$iterm isOutputSignal]} {
+          incr outputs
+        }
+      }
+      if {$outputs > 0 && ($loads_inside || $drivers_inside)} {
+        dict set members [$inst getName] 1
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  puts [format "place: fabric of %d registers on %s and %d cells in %d rounds" \
+    $seeds $clock [expr {[dict size $members] - $seeds}] $round]
+  return [lmap name [dict keys $members] {$block findInst $name}]
+}
+
+# Fence at the east end of the spine, as high as the pins it serves
+proc fabric_fence {port_pattern} {
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set low {}
+  set high {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $port_pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend low [dbu_to_um [$box yMin]]
+      lappend high [dbu_to_um [$box yMax]]
+    }
+  }
+  if {[llength $low] == 0} {
+    error "no ports match $port_pattern"
+  }
+  set y0 [expr {max($spine_y0, [tcl::mathfunc::min {*}$low])}]
+  set y1 [expr {min($spine_y1, [tcl::mathfunc::max {*}$high])}]
+  return [list [expr {$spine_x1 - $::fabric_width}] $y0 $spine_x1 $y1]
+}
+
 # The router's registers of the bank write ports: data, byte enables, index,
 # NaT and enable of two ports in four banks (port 1 keeps the router's name,
 # since the debug write joins it after the register)
