@@ -702,3 +702,25 @@ record of each run is in the file that the last column names.
      - 8 markers; 2 deck markers (M7.S.1)
      - 8,795
      - ``r19_top_placement_target.rst``
+   * - 32
+     - ``4ae1e64``
+     - ``grf``
+     - routed ECO trial (``make eco-grf``): repair on extracted wires, touched nets routed again
+     - -184.3 (repair's estimate)
+     - not run
+     - not run
+     - not run
+     - 0 router violations after 15 rounds
+     - not run
+     - ``r20_top_correlation_and_eco.rst``
+   * - 33
+     - ``4ae1e64`` with changes not kept
+     - ``grf``
+     - placement with the fabric fence, M7 pairs on the track grid, bank write registers half way
+     - -62.6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r20_top_correlation_and_eco.rst``
