@@ -152,6 +152,198 @@ writes each one back when the group that completes it has passed. No
 collection boundary stops the spill, so a 96-register spill holds
 ``stall`` for exactly 24 cycles when no write is pending.
 
+Size
+----
+
+With ``WB_STAGES`` = 1 the register file synthesizes to 183,488 cells,
+against about 123,000 in the first estimates. The planned size is the
+measured count, and neither level is padded or cut to meet the first
+estimates. The level counts come from the flow's flat synthesis of commit
+``e3c938e``, which counts each SRAM and each bank instance as one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - First estimate
+     - Synthesized, ``e3c938e``
+     - Size check bar
+   * - ``grf_bank``
+     - 4
+     - 26,000
+     - 30,253
+     - 78,000
+   * - ``grf``, own logic
+     - 1
+     - 19,000
+     - 62,476
+     - 57,000
+   * - Register file
+     -
+     - about 123,000
+     - 183,488
+     -
+
+The specification plans 52,000 cells for the bank and 38,000 for the top's
+own logic, twice the first estimates. The sign-off command's size check
+holds each level to 1.5 times that plan, which gives the bars above. The
+bank is well inside its bar. At 62,476 cells the top exceeds its bar of
+57,000 by 5,476. No sign-off run of the top on this RTL is recorded yet.
+
+The first estimates give no figure for a single unit, so the unit tables
+below show only measured counts. The reasons are given for the units that
+carry the excess.
+
+Bank budget
+~~~~~~~~~~~
+
+The wrappers in the bank hold kit cells only. Its units are therefore
+counted by instance name in the flat netlist of ``e3c938e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - First estimate
+     - Synthesized, ``e3c938e``
+   * - ``grf_bank`` registers (2,080 storage, 780 R3 data, 240 R2 and R3
+       indices, 91 enables and owner read)
+     - 1
+     -
+     - 3,191
+   * - ``grf_bank`` logic (write decode, read muxes, write-hit compares,
+       write-through merges, owner read)
+     - 1
+     -
+     - 25,931
+   * - ``grf_select``
+     - 48
+     -
+     - 828
+   * - ``grf_clock_gate``
+     - 301
+     -
+     - 301
+   * - ``grf_sram_256x64``
+     - 2
+     -
+     - 2
+   * - Bank
+     -
+     - 26,000
+     - 30,253
+
+The bank exceeds its first estimate by 4,253 cells (16%) for these reasons:
+
+- The read pipeline holds during a stall. Each half of each read port
+  therefore compares both its R2 and its R3 index with the two writes, and
+  ``hold`` picks the hits and the base word after the compares in the 828
+  AO22 cells of ``grf_select`` (run 13, commit ``fae5185``).
+- The read indices are registered once for each half of the width (commit
+  ``416c5f3``). R2 and R3 hold 240 index flops where one copy needs 120,
+  and each half decodes its own.
+- Flops in the kit have only a QN output, and 952 inverters sit directly
+  on flop outputs.
+- Synthesis inserts no fan-out buffers, and only 8 buffers remain in the
+  netlist. Buffers are not a cause here. The first synthesis had about
+  7,200 of them in each bank (runs record r01).
+
+A synthesis that keeps every wrapper as a separate module gives about
+44,100 cells and is not used here. It keeps the unused half of each 65-bit
+``grf_select`` and the read mux behind it, which the flat synthesis
+removes.
+
+Top budget
+~~~~~~~~~~
+
+Units of the top are counted in a synthesis of the same commit outside
+the flow, with the same mapping steps, in which each unit is kept as a
+separate module and the one-cell wrappers are flattened into their users.
+The units add up to 69,328 cells, which is 6,852 (11.0%) above the flat
+count, because the flat synthesis shares logic across the unit boundaries
+and maps the top as one netlist. Synthesizing the twelve operands and
+``grf`` itself as one module saves 3,244 of that difference. Logic that the
+operands form alike from the same inputs, such as the result enables, is
+then built once, and the operands are mapped together. Read the count of
+each unit as its share of the flat count, not as an exact part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - First estimate
+     - Synthesized, ``e3c938e``
+   * - ``grf_operand``
+     - 12
+     -
+     - 40,944 (3,412 each)
+   * - ``grf_router``
+     - 1
+     -
+     - 14,879
+   * - ``grf_rse``, with its two ``fakeram7_64x21``
+     - 1
+     -
+     - 9,225
+   * - ``grf_debug_core``
+     - 1
+     -
+     - 1,614
+   * - ``grf_issue``
+     - 1
+     -
+     - 949
+   * - ``grf_debug_ahb``
+     - 1
+     -
+     - 916
+   * - ``grf`` itself (reset and stall registers, bank write and owner
+       selects, the four ``grf_bank`` instances)
+     - 1
+     -
+     - 801
+   * - Sum of the units
+     -
+     -
+     - 69,328
+   * - Top, flat synthesis
+     -
+     - 19,000
+     - 62,476
+
+The top's own logic exceeds its first estimate by 43,476 cells (3.3 times
+the estimate) for these reasons:
+
+- ``grf_operand``. Each of the nine byte groups of an operand holds a copy
+  of the R3 number (63 registers in each operand) and compares it with the
+  eight result numbers and the eight WB1 numbers, which takes about 1,050
+  XOR and XNOR cells in each operand (commit ``118ae42``). The copies keep
+  every match beside the bits it selects. Run 32's worst path (-328 ps at
+  SS) ran to R4 from a half copy of the R3 number that drove the compares
+  and selects of half the die. That commit took the top from 49,315 to
+  62,858 cells, the copies in the router included.
+- ``grf_operand``. The bypass select has 20 sources for each of the 65
+  bits (four banks, eight WB1 entries and eight results), and the results
+  pass a tree of pairs and quads that keep attributes hold apart.
+- ``grf_router``. WB1 (711 registers) and the registered bank write ports
+  (632 registers, commit ``c948326``) each have data selects. The router
+  also decodes its picks nine times, once for each byte group of the write
+  data and once for the index, byte enables, NaT and enable, each from
+  separate copies of the result inputs in 320 kit buffers (commit
+  ``118ae42``).
+- ``grf_rse``. The RSE holds 1,105 registers, most of them a three-entry
+  queue of link requests with their address and data, the base address,
+  the backing-store pointer and the 33-bit doubleword counters. Its 64-bit
+  address sum uses Kogge-Stone carries, because ripple carries left the
+  sums 1 ns late at SS.
+- All units. Flops in the kit have only a QN output, and 2,774 inverters
+  sit directly on flop outputs.
+- Synthesis adds only 28 buffers in the top, since it inserts no fan-out
+  buffers. The router's 320 buffers are kit cells in the RTL.
+
 Floorplan
 ---------
 
