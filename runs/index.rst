@@ -724,3 +724,25 @@ record of each run is in the file that the last column names.
      - not run
      - not run
      - ``r20_top_correlation_and_eco.rst``
+   * - 34
+     - ``874ebff``
+     - ``grf``
+     - trial placement on the placed bank's views, correlated estimates
+     - -308.5
+     - -407,159
+     - -155.7 (before the tree)
+     - not run
+     - not run
+     - 12,732 (cells)
+     - ``r20_top_correlation_and_eco.rst``
+   * - 34
+     - ``874ebff``
+     - ``grf``
+     - trial clock tree on the placed bank's views
+     - -393.6
+     - -661,497
+     - -5.5
+     - not run
+     - not run
+     - 13,052 (cells)
+     - ``r20_top_correlation_and_eco.rst``
