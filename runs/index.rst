@@ -746,3 +746,14 @@ record of each run is in the file that the last column names.
      - not run
      - 13,052 (cells)
      - ``r20_top_correlation_and_eco.rst``
+   * - 34
+     - ``874ebff``
+     - ``grf``
+     - trial repair on placement estimates and first global route on the placed bank's views
+     - -405.4 (before the global route)
+     - -655,894
+     - +22.7
+     - 109,359
+     - not run
+     - not run
+     - ``r20_top_correlation_and_eco.rst``

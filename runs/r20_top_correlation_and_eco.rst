@@ -159,3 +159,33 @@ boundary paths are not those of the routed bank.
 Read on the kit's estimates, run 32's placement had shown -39.0 ps on
 the paths that its sign-off read at -327.7 ps; placement now reads about
 what sign-off read.
+
+The trial's route stage repaired on the placement estimates (4,365 cells,
+-405.4 ps at SS) and then ran its first global route::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              847023        550869           65.04%             7 /  0 / 29501
+    M4              809019        541328           66.91%             9 /  0 / 34009
+    M6              679860        363878           53.52%             9 /  0 / 36266
+    M7             1100995        304707           27.68%             1 /  5 / 7139
+    Total          5284324       2681151           50.74%            28 / 18 / 109359
+
+The overflow is on the horizontal layers of the spine, where run 32 had
+ended its global route with 6,348 overflowed edges. The spine now holds
+the operands' byte-group copies, the 15,206 buffers of design repair on
+the correlated estimates, 532 more from setup repair, 2,961 hold cells
+after the tree and 4,365 from the route stage's repair, in the same 65 um
+high rows. The estimates are no longer optimistic, but the cells that
+repair adds on them do not fit the spine's tracks; the next run must take
+cells out of the spine (the copies' registers placed by data flow, a
+taller spine, or fewer long horizontal wires) before it goes on to
+detailed routing. The trial was stopped here, at the end of the session's
+time, and was not routed.
+
+What was not run
+----------------
+
+Run 34 did not build the top on the routed bank's views, so no routed
+layout, sign-off, flat timing, port-clock report, hand-off views or scan
+shift of the current top RTL exists. The equivalence and ``rtl`` checks of
+the byte-group copies were not run, since they need a final netlist.
