@@ -15,18 +15,21 @@ the bank partition `grf_bank`, placed four times, and the top `grf`.
 the NaT SRAMs and the debug slave at the east end.*
 
 **The design is not signed off.** The bank reaches SIGNOFF PASS; the top
-does not, and release 1.0 has not been made. This checkout's figures come from run 34 (RTL of `7371144`, flow of
-`874ebff`, runs record r20) and, where run 34 did not reach a stage, from run 32
-(`ae264f5` and `728ec32`, runs record r19). Run 34 rebuilt the bank from
-RTL to GDS on a new machine, and its stages printed run 25's figures (+0.6 ps of setup and +23.7 ps of hold at SS after the threshold swaps); its sign-off had not ended when this was written, so the bank's SIGNOFF PASS is run 25's. The top,
-now with the operands' byte-group copies, reached only a trial placement,
-clock tree and first global route on the placed bank's views. On estimates
-fitted to run 32's extracted wires, placement now reads -308.5 ps, about
-what run 32's sign-off read, so the setup miss shows where it can be fixed;
-the cells that repair adds on those estimates overflow the spine's
-horizontal layers at global route (109,359 edges, runs record r20). `make signoff`
-has not run as one command, and `signoff run --release` has not run at
-either level, since the top has no final layout of its current RTL.
+does not, and release 1.0 has not been made. This checkout's figures come
+from run 34 (RTL of `7371144`, flow of `874ebff`, runs record r20) and,
+where run 34 did not reach a stage, from run 32 (`ae264f5` and `728ec32`,
+runs record r19). Run 34 rebuilt the bank from RTL to GDS on a new machine,
+and its stages printed run 25's figures (+0.6 ps of setup and +23.7 ps of
+hold at SS after the threshold swaps); its sign-off had not ended when this
+was written, so the bank's SIGNOFF PASS is run 25's. The top, now with the
+operands' byte-group copies, reached only a trial placement, clock tree and
+first global route on the placed bank's views. On estimates fitted to run
+32's extracted wires, placement now reads -308.5 ps, about what run 32's
+sign-off read, so the setup miss shows where it can be fixed; the cells that
+repair adds on those estimates overflow the spine's horizontal layers at
+global route (109,359 edges, runs record r20). `make signoff` has not run as
+one command, and `signoff run --release` has not run at either level, since
+the top has no final layout of its current RTL.
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
@@ -68,7 +71,7 @@ come from commits `ae264f5` and `728ec32` (runs record r19), run 25's from
 - The specification of the ports, the plan with its size by unit, the
   review table, the integrator's guide, the RTL of both levels, the
   testbench, the reference model and the two Murphi models.
-- The function checks on the current RTL (run 34, `3c68118`): at the top
+- The function checks on the current RTL (run 34, `7371144`): at the top
   the bench passes 16 of 16 runs, coverage and mutants pass (one survivor,
   `state_d[2]` of the RSE stuck at 0, within the bar), at the bank 14 of 14
   runs; the four-state check passes.
