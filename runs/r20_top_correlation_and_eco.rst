@@ -179,8 +179,8 @@ high rows. The estimates are no longer optimistic, but the cells that
 repair adds on them do not fit the spine's tracks; the next run must take
 cells out of the spine (the copies' registers placed by data flow, a
 taller spine, or fewer long horizontal wires) before it goes on to
-detailed routing. The trial was stopped here, when the time for this build ran out,
-time, and was not routed.
+detailed routing. The trial was stopped here, when the time for this build
+ran out, and was not routed.
 
 What was not run
 ----------------
