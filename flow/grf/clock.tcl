@@ -90,10 +90,8 @@ proc add_clock_buffer {master name feed x y} {
   return $net
 }
 
-# Delay the register tree to the banks' registers, which sit 350 to 440 ps
-# behind their clock pins at SS. Ten buffers move the registers' mean from
-# 443 to 662 ps, against 633 to 725 ps inside the banks.
-set register_delay_buffers 10
+# The register tree's loads on the clock port, listed before the banks' root
+# joins the port
 set port_net [[$block findBTerm $clock_port] getNet]
 set tree_loads {}
 foreach iterm [$port_net getITerms] {
@@ -101,33 +99,107 @@ foreach iterm [$port_net getITerms] {
     lappend tree_loads $iterm
   }
 }
-lassign [[lindex $tree_loads 0] getAvgXY] found delay_x delay_y
-set feed $port_net
-for {set index 0} {$index < $register_delay_buffers} {incr index} {
-  set feed [add_clock_buffer BUFx12f_ASAP7_75t_R clkdelay_regs_$index $feed $delay_x $delay_y]
-}
-foreach iterm $tree_loads {
-  $iterm disconnect
-  $iterm connect $feed
-}
 
-# Build the banks' tree: a root between the four clock pins, a leaf at each
-set sum_x 0
-set sum_y 0
+# One buffer at the top of the spine under the clock pin drives both trees.
+# In a trial tree on run 36's placement the port's BUFx4 drove 132 um of wire
+# to the banks' root at the die's centre (116 ps, 237 ps of slew), and the
+# root drove the four leaves 133 um away (75 ps of wire, 248 ps of slew at
+# the leaves): the bank clock pins sat at 361 ps at SS. With the buffer
+# under the pin and one buffer on each side they sat at 335 ps, with no
+# slew over 90 ps on the banks' tree.
+set bank_pin_x {}
+set bank_pin_y {}
 foreach {iterm root} $bank_pins {
   lassign [$iterm getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
+  lappend bank_pin_x $x
+  lappend bank_pin_y $y
 }
-set count [expr {[llength $bank_pins] / 2}]
-set bank_root [add_clock_buffer BUFx12f_ASAP7_75t_R clkbuf_bank_root \
-  [[$block findBTerm $clock_port] getNet] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set centre_x [expr {([tcl::mathfunc::min {*}$bank_pin_x] + [tcl::mathfunc::max {*}$bank_pin_x]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$bank_pin_y] + [tcl::mathfunc::max {*}$bank_pin_y]) / 2}]
+set port_box [[$block findBTerm $clock_port] getBBox]
+set spine_top [lindex [spine_box] 3]
+set port_feed [add_clock_buffer BUFx16f_ASAP7_75t_R clkbuf_port $port_net \
+  [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [um [expr {$spine_top - 2.0}]]]
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $port_feed
+}
+
+# The banks' tree: a root at the centre between the four clock pins, one
+# buffer on each side half way up the spine, and a leaf at each pin
+set bank_root [add_clock_buffer BUFx16f_ASAP7_75t_R clkbuf_bank_root $port_feed $centre_x $centre_y]
+set sides {}
 set index 0
 foreach {iterm root} $bank_pins {
   lassign [$iterm getAvgXY] found x y
-  $iterm connect [add_clock_buffer BUFx16f_ASAP7_75t_R clkbuf_bank_$index $bank_root $x $y]
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  if {![dict exists $sides $side]} {
+    dict set sides $side [add_clock_buffer BUFx16f_ASAP7_75t_R clkbuf_bank_$side $bank_root $x $centre_y]
+  }
+  $iterm connect [add_clock_buffer BUFx16f_ASAP7_75t_R clkbuf_bank_$index [dict get $sides $side] $x $y]
   incr index
 }
+
+# Mean SS arrival at a list of clock pins, on placement wires
+proc mean_arrival {pins} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [sta::find_pin $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay the register tree to the banks' registers, which sit behind their
+# clock pins by the clock tree path of the bank's SS view. The flow aims the
+# registers' mean arrival at the banks' pins plus the middle of that path,
+# and adds BUFx12f stages one at a time while each brings the mean closer.
+set_propagated_clock [all_clocks]
+set register_pins {}
+foreach inst $core_registers {
+  lappend register_pins [$inst getName]/CLK
+}
+set bank_clock_pins {}
+foreach inst [macro_insts $bank_master] {
+  lappend bank_clock_pins [$inst getName]/clk
+}
+set view_min [view_clock_tree_path $bank_dir/grf_bank_SS.lib min]
+set view_max [view_clock_tree_path $bank_dir/grf_bank_SS.lib max]
+set bank_registers [expr {[mean_arrival $bank_clock_pins] + ($view_min + $view_max) / 2.0}]
+set registers_before [mean_arrival $register_pins]
+set arrival $registers_before
+lassign [[lindex $tree_loads 0] getAvgXY] found delay_x delay_y
+set feed $port_feed
+set register_delay_buffers 0
+while {$arrival < $bank_registers} {
+  if {$register_delay_buffers == 40} {
+    error "40 delay stages leave the registers at $arrival ps, short of the banks' $bank_registers ps"
+  }
+  set name clkdelay_regs_$register_delay_buffers
+  set next [add_clock_buffer BUFx12f_ASAP7_75t_R $name $feed $delay_x $delay_y]
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $next
+  }
+  set later [mean_arrival $register_pins]
+  if {$later - $bank_registers > $bank_registers - $arrival} {
+    # This stage overshoots by more than the shortfall it removes: take it out
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $next
+    break
+  }
+  set feed $next
+  set arrival $later
+  incr register_delay_buffers
+}
+progress cts [format "registers %.1f ps before the delay and %.1f ps after %d stages, against the banks' registers at %.1f ps (their pins plus %.1f ps, the middle of the SS view's %.1f to %.1f ps)" \
+  $registers_before [mean_arrival $register_pins] $register_delay_buffers $bank_registers \
+  [expr {($view_min + $view_max) / 2.0}] $view_min $view_max]
+
 foreach inst $fixed {
   $inst setDoNotTouch 1
 }
