@@ -17,20 +17,18 @@ the NaT SRAMs and the debug slave at the east end.*
 **The design is not signed off.** The bank reaches SIGNOFF PASS on the
 current commit's flow (run 34, sign-off at `428bbdb`, the same figures as
 run 25), and its hand-off views are built. The top does not, and release
-1.0 has not been made. The top's current RTL has reached only trial
-placements, clock trees and global routes on the placed bank's views (runs
-34 and 35, runs records r20 and r21); its last final layout is run 32's, of
-earlier RTL, whose sign-off fails (runs record r19). On wire estimates
-fitted to run 32's extracted nets, run 35's placement reads -350.0 ps at SS:
-the input ports' 500 ps budget leaves about 550 ps to cross the die, and
-three attempts have not closed it. A spine 90.92 um high, sized from the
-cut demand of run 34's global route, took its global route after repair from
-109,797 overflowed edges to 5,723, most of them now on M7 over the south
-banks, where a layer adjustment of 0 leaves 619 on the same database. `make signoff` has not run as one
-command. `signoff run --release` reads SIGNOFF PASS at the bank (29 checks,
-the recorded figures matched) and cannot pass at the top, which has no
-final layout of its current RTL. Figures come from the runs and commits
-that the tables name.
+1.0 has not been made. Run 37 takes the top's current RTL through `make
+gds-grf` on the bank's final views (runs record r22); its figures below
+run through global route, where it reads -321.6 ps at SS with 646
+overflowed edges (run 34: 109,797). The top's last final layout is run
+32's, of earlier RTL, whose sign-off fails (runs record r19). Setup of the
+top stays open after three attempts: the input ports' 500 ps budget leaves
+about 550 ps to cross the die. `make signoff` has not run as one command,
+and on an empty build folder it takes longer than a working session (about
+5.8 hours for the bank's stages of run 34 and at least 4.5 for the top's of
+run 37). `signoff run --release` reads SIGNOFF PASS at the bank (29
+checks, the recorded figures matched) and cannot pass at the top. Figures
+come from the runs and commits that the tables name.
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
@@ -53,15 +51,15 @@ r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
 | Read latency | at most 4 cycles | 4 | bench `test=workload`, run 34 |
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload`, run 34 |
 | Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 34 |
-| SLVT share | at most 25% | bank 2.5% in its final layout; top 12.7% at run 35's global route | runs 34 and 35 |
+| SLVT share | at most 25% | bank 2.5% in its final layout; top 14.0% at run 37's global route | runs 34 and 37 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 34, `428bbdb` |
-| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 35's trial on the current RTL reads -350.0 ps at placement, -444.6 ps after its tree and -336.4 ps at global route; run 36 reads -351.0 ps in `make place-timing` on the final bank views | runs 32, 35 and 36 |
+| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the current RTL and the final bank views reads -351.0 ps at placement, -437.1 ps after its tree and -321.6 ps at global route | runs 32 and 37 (`1d998bc`, tree on `547a198`) |
 | Hold at FF | met | bank +6.8 ps at sign-off (run 34); top +5.6 ps (run 32) | runs 34 and 32 |
 | Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 34 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 34 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 | run 34, `428bbdb`; release run at `3794b3b` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, routing, LVS, clocks | run 32, `728ec32` |
-| Top routing | no overflow, no router violation | 5,723 overflowed edges after run 35's global route with repair (run 34: 109,797); 619 with M7 at no adjustment on the same tree database; 7 router violations in run 32 | runs 35 and 32 |
+| Top routing | no overflow, no router violation | 646 overflowed edges after run 37's global route with repair (run 34: 109,797; run 35: 5,723); 7 router violations in run 32 | runs 37 and 32 |
 | Cells | about 123,000 in all | 4 x 30,253 + 62,476 = 183,488 synthesized; the size check counts 62,121 top cells against 57,000 | run 35, `428bbdb` |
 | Static IR drop | 1% bank, 2% top | bank 0.50% (run 34); top 1.96% (run 21), passed in run 32 | runs 34, 21, 32 |
 
@@ -95,6 +93,12 @@ r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
   capture before the tree comes from their SS view (runs record r21). None
   has been through a routed sign-off, so the `hclk` slew and M7 spacing
   rows stay open.
+- The top's clock tree (`547a198`): one buffer under the clock pin feeds
+  the register tree and the banks' tree, and the registers' delay stages
+  are counted from the bank's SS view instead of ten fixed. In run 37 seven
+  stages put the registers' mean at 714.1 ps at SS against bank clock pins
+  at 332.5 to 335.2 ps and a view path of 360.6 to 445.9 ps behind them,
+  and hold repair after the tree took 490 cells (run 35's trial: 4,233).
 - Scan shifts end to end in simulation through every chain at both levels
   on earlier final netlists (runs 20, 21 and 29).
 
@@ -129,9 +133,6 @@ Each open item has its row in `signoff/pending`.
   planned top size to the first synthesis (about 49,000). It cannot be
   changed here.
 - Port clocks (`port_clocks`): reported for the bank, not for the top.
-- The top's clock tree still delays its own registers by ten fixed buffers
-  to meet the banks' registers (run 35's trial: mean 782.3 ps at SS on the
-  placed bank's views, whose clock pins load 790 fF).
 - Release 1.0, the top's hand-off views and the release run of `make
   signoff` have not been made; the top's `signoff run --release` cannot
   pass without a final layout of its current RTL.
@@ -195,4 +196,4 @@ checks (787 s) and the bank's placement (596 s) set the time, so CI stays
 about 3 minutes over the 20 minute aim.
 
 The bank's stages run on eight threads, and its ECOs on four; the top's
-on ten (`PNR_THREADS`). A run repeats exactly only at a fixed count.
+on ten by default (`PNR_THREADS`), and run 37 on twelve. A run repeats exactly only at a fixed count.
