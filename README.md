@@ -24,9 +24,8 @@ overflowed edges (run 34: 109,797). The top's last final layout is run
 32's, of earlier RTL, whose sign-off fails (runs record r19). Setup of the
 top stays open after three attempts: the input ports' 500 ps budget leaves
 about 550 ps to cross the die. `make signoff` has not run as one command,
-and on an empty build folder it takes longer than a working session (about
-5.8 hours for the bank's stages of run 34 and at least 4.5 for the top's of
-run 37). `signoff run --release` reads SIGNOFF PASS at the bank (29
+and on an empty build folder it would take about ten hours (5.8 hours for
+the bank's stages of run 34 and at least 4.5 for the top's of run 37). `signoff run --release` reads SIGNOFF PASS at the bank (29
 checks, the recorded figures matched) and cannot pass at the top. Figures
 come from the runs and commits that the tables name.
 
