@@ -823,3 +823,47 @@ record of each run is in the file that the last column names.
      - not run
      - 12,829 (cells)
      - ``r21_bank_signoff_and_taller_spine.rst``
+   * - 37
+     - ``1d998bc``
+     - ``grf``
+     - placement through make on the final bank's views
+     - -351.0
+     - -455,814
+     - -427.5 (before the tree)
+     - not run
+     - not run
+     - 12,829 (cells)
+     - ``r22_top_through_make.rst``
+   * - 37
+     - ``547a198``
+     - ``grf``
+     - clock tree with delay stages from the bank's view, hold repair
+     - -437.1
+     - -583,814
+     - +5.4
+     - not run
+     - not run
+     - 13,042 (cells)
+     - ``r22_top_through_make.rst``
+   * - 37
+     - ``547a198``
+     - ``grf``
+     - global route after repair
+     - -321.6
+     - -449,891
+     - -28.3
+     - 646
+     - not run
+     - 13,432 (cells)
+     - ``r22_top_through_make.rst``
+   * - 37
+     - ``547a198``
+     - ``grf``
+     - detailed route, after fifteen of sixteen rounds
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - 404 router violations
+     - not recorded
+     - ``r22_top_through_make.rst``

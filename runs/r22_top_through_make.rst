@@ -107,3 +107,27 @@ The detailed route started with 646 overflowed edges, against the rule of
 starting only with none: the setup class had already missed three
 attempts, and a routed layout of the current RTL was needed for every
 other class.
+
+The detailed route
+------------------
+
+Sixteen rounds on twelve threads (``PNR_ROUTE_ROUNDS=15``). The router's
+violations after each round, against run 32's::
+
+    run 37  52001 18758 16666 2933 1677 1321 1250 1131 935 863 781 682 445 428 404
+    run 32  51786 19929 18567 2970 1104  591  362  297 243 218 141 115 11 7 7 7
+
+The first round took 45 minutes and the second 25; from the fifth on each
+took about seven. The markers of round 5 (1,321) lie along the mouth of the
+south banks: 955 of them between x = 120 and 160 um and y = 80 and 100 um,
+where the read-data pins of ``u_bank2`` meet the bottom rows of the spine,
+and 354 more along the same edge at x = 160 to 180 and 220 to 240 um. Most
+are end-of-line keep-outs (606) and shorts (355) on M2, M3 and M4 between
+the spine's cells and the nets that leave the bank pins. Global route had
+flagged the same place (its horizontal overflow at x = 140 to 180 um,
+y = 80 to 120 um in run 35).
+
+After fifteen rounds 404 violations were left, against run 32's 7. The
+next fix lies in the spine's bottom rows at the south banks' read-data pins
+(their cell density, or a keep-out strip along the bank edge); it has not
+been tried.
