@@ -456,9 +456,13 @@ tree path of ``clk`` (the implementation plan, section Clocking), and the
 top's views are written by the same command. The ``hclk`` insertion has not
 yet been measured.
 
-In run 32 the top's tree delays its own registers by ten buffers at the
-root, so that they are clocked together with the banks' registers behind the
-banks' clock pins (runs record r19). The sign-off clock check holds the port
+The top's tree delays its own registers at the root, so that they are
+clocked together with the banks' registers behind the banks' clock pins.
+The flow counts the delay stages from the bank's SS view: in run 37 seven
+stages put the top's ungated registers at a mean of 714.1 ps at SS (675.4
+to 771.3 ps) after its tree, with the bank clock pins at 332.5 to 335.2 ps
+and the view's clock tree path of 360.6 to 445.9 ps behind them (runs
+record r22). Run 32's tree had ten fixed stages (runs record r19). The sign-off clock check holds the port
 registers of ``clk`` within 55.6 ps (5% of the period) of the mean at every
 corner (runs record r12).
 
