@@ -859,11 +859,11 @@ record of each run is in the file that the last column names.
    * - 37
      - ``547a198``
      - ``grf``
-     - detailed route, after fifteen of sixteen rounds
+     - detailed route, sixteen rounds
      - not timed
      - not timed
      - not timed
      - not applicable
-     - 404 router violations
+     - 274 router violations
      - not recorded
      - ``r22_top_through_make.rst``

@@ -114,7 +114,7 @@ The detailed route
 Sixteen rounds on twelve threads (``PNR_ROUTE_ROUNDS=15``). The router's
 violations after each round, against run 32's::
 
-    run 37  52001 18758 16666 2933 1677 1321 1250 1131 935 863 781 682 445 428 404
+    run 37  52001 18758 16666 2933 1677 1321 1250 1131 935 863 781 682 445 428 404 274
     run 32  51786 19929 18567 2970 1104  591  362  297 243 218 141 115 11 7 7 7
 
 The first round took 45 minutes and the second 25; from the fifth on each
@@ -127,7 +127,10 @@ the spine's cells and the nets that leave the bank pins. Global route had
 flagged the same place (its horizontal overflow at x = 140 to 180 um,
 y = 80 to 120 um in run 35).
 
-After fifteen rounds 404 violations were left, against run 32's 7. The
-next fix lies in the spine's bottom rows at the south banks' read-data pins
+The stage took 10,977 s and left 274 violations, against run 32's 7, and
+no antenna violation: 140 end-of-line keep-outs, 48 shorts, 37 metal
+spacings, 31 end-of-line spacings, 16 cut spacings and 2 cut shorts. Of
+them, 183 lie between x = 120 and 160 um and y = 80 and 100 um, and 41 at
+x = 220 to 240 um on the same edge. The next fix lies in the spine's bottom rows at the south banks' read-data pins
 (their cell density, or a keep-out strip along the bank edge); it has not
 been tried.

@@ -21,7 +21,7 @@ run 25), and its hand-off views are built. The top does not, and release
 gds-grf` on the bank's final views (runs record r22); its figures below
 run through global route, where it reads -321.6 ps at SS with 646
 overflowed edges (run 34: 109,797), and its detailed route, which leaves
-404 router violations after fifteen rounds. The top's last final layout is run
+274 router violations after sixteen rounds. The top's last final layout is run
 32's, of earlier RTL, whose sign-off fails (runs record r19). Setup of the
 top stays open after three attempts: the input ports' 500 ps budget leaves
 about 550 ps to cross the die. `make signoff` has not run as one command,
@@ -59,7 +59,7 @@ r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 34 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 | run 34, `428bbdb`; release run at `3794b3b` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, routing, LVS, clocks | run 32, `728ec32` |
-| Top routing | no overflow, no router violation | 646 overflowed edges after run 37's global route with repair (run 34: 109,797; run 35: 5,723), and 404 router violations after fifteen rounds of its detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 37 and 32 |
+| Top routing | no overflow, no router violation | 646 overflowed edges after run 37's global route with repair (run 34: 109,797; run 35: 5,723), and 274 router violations after the sixteen rounds of its detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 37 and 32 |
 | Cells | about 123,000 in all | 4 x 30,253 + 62,476 = 183,488 synthesized; the size check counts 62,121 top cells against 57,000 | run 35, `428bbdb` |
 | Static IR drop | 1% bank, 2% top | bank 0.50% (run 34); top 1.96% (run 21), passed in run 32 | runs 34, 21, 32 |
 
@@ -122,7 +122,7 @@ Each open item has its row in `signoff/pending`.
 - Routing, LVS and the deck (`grf:routing`, `grf:lvs`, `grf:drc`): run 32
   left 7 router violations with 2 shorts in the spine and M7 spacing
   markers beside the straps, one of which the deck finds. Run 37's detailed
-  route of the current top left 404 after fifteen rounds, most of them
+  route of the current top left 274 after sixteen rounds (48 shorts), most of them
   where the read-data pins of `u_bank2` and `u_bank3` meet the spine's
   bottom rows (runs record r22).
 - `hclk` clock slew (`grf:clocks`): 3 pins up to 66.23 ps at TT against
