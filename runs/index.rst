@@ -867,3 +867,14 @@ record of each run is in the file that the last column names.
      - 274 router violations
      - not recorded
      - ``r22_top_through_make.rst``
+   * - 37
+     - ``547a198``
+     - ``grf``
+     - routed and extracted, before the ECO repair (flow constraints)
+     - -294.4
+     - -372,522
+     - -19.4
+     - not applicable
+     - 274 router violations
+     - 13,432 (cells)
+     - ``r22_top_through_make.rst``

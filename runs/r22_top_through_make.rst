@@ -134,3 +134,37 @@ them, 183 lie between x = 120 and 160 um and y = 80 and 100 um, and 41 at
 x = 220 to 240 um on the same edge. The next fix lies in the spine's bottom rows at the south banks' read-data pins
 (their cell density, or a keep-out strip along the bank edge); it has not
 been tried.
+
+The routed ECO stage
+--------------------
+
+The ECO stage extracted the routed database and timed it with the flow's
+constraints (``scan_en`` free) before any repair::
+
+    eco: routed SS: setup WNS -294.4 ps, TNS -372521.7 ps, hold WNS -18.3 ps
+    eco: routed FF: setup WNS 8.2 ps, TNS 0.0 ps, hold WNS -19.4 ps
+    eco: routed: 11 slew and capacitance misses
+    eco: repair changed 2536 cells, 5736 nets to route again, SL share 16.1%
+
+Run 32's final layout had read -327.7 ps at SS with 259 slew and
+capacitance misses. The stage does not write the worst paths of the routed
+database before repair, so the path behind -294.4 ps is not named here.
+The detailed route of the 5,736 touched nets (with the 274 violations
+already in the database) had not finished its first round after 17
+minutes, and the run was stopped there, at 08:21 UTC, so that no stage
+would be cut off part way: run 37 has no final database, GDS, extraction
+or sign-off. ``build/grf/5_route.odb`` is kept, so the next ``make
+gds-grf`` starts again from the ECO stage while its inputs hold.
+
+.. figure:: grf_route_run37.png
+
+   Run 37's routed layout before the ECO stage: the four banks above and
+   below the spine, the NaT SRAMs and the debug slave at the east end.
+
+What was not run
+----------------
+
+The top's sign-off, flat timing, port clocks, scan shift and hand-off views
+need a final layout and did not run. The routed timing above uses the
+flow's constraints, not the sign-off modes. No placement change for the
+south banks' mouth was tried.

@@ -9,24 +9,31 @@ cache, and an AHB-Lite debug slave. It is built in ASAP7 at 900 MHz on a
 yield-restricted cell list, as two levels that are signed off one by one:
 the bank partition `grf_bank`, placed four times, and the top `grf`.
 
-![The top's final layout, run 32](runs/grf_final_run32.png)
+![The top's routed layout, run 37](runs/grf_route_run37.png)
 
-*The top's last final layout (run 32): the four banks around the spine,
-the NaT SRAMs and the debug slave at the east end.*
+*Run 37's routed layout of the current top RTL, before its ECO stage: the
+four banks around the spine, the NaT SRAMs and the debug slave at the east
+end. The last final layout of the top is run 32's, of earlier RTL
+(runs/grf_final_run32.png).*
 
 **The design is not signed off.** The bank reaches SIGNOFF PASS on the
 current commit's flow (run 34, sign-off at `428bbdb`, the same figures as
 run 25), and its hand-off views are built. The top does not, and release
-1.0 has not been made. Run 37 takes the top's current RTL through `make
-gds-grf` on the bank's final views (runs record r22); its figures below
+1.0 has not been made. Run 37 ran the top's current RTL through `make
+gds-grf` on the bank's final views as far as the routed ECO (runs record
+r22); its figures below
 run through global route, where it reads -321.6 ps at SS with 646
-overflowed edges (run 34: 109,797), and its detailed route, which leaves
-274 router violations after sixteen rounds. The top's last final layout is run
+overflowed edges (run 34: 109,797), its detailed route, which leaves
+274 router violations after sixteen rounds, and its routed and extracted
+database, which reads -294.4 ps at SS and +8.2 ps at FF with 11 slew and
+capacitance misses before the routed ECO. The ECO's route had not ended
+its first round when the run was stopped, so run 37 has no final layout. The top's last final layout is run
 32's, of earlier RTL, whose sign-off fails (runs record r19). Setup of the
 top stays open after three attempts: the input ports' 500 ps budget leaves
 about 550 ps to cross the die. `make signoff` has not run as one command,
-and on an empty build folder it would take about ten hours (5.8 hours for
-the bank's stages of run 34 and at least 4.5 for the top's of run 37). `signoff run --release` reads SIGNOFF PASS at the bank (29
+and on an empty build folder it would take more than twelve hours (5.8
+hours for the bank's stages of run 34, and 6.5 for the top's stages of run
+37 up to the point where it was stopped in its ECO). `signoff run --release` reads SIGNOFF PASS at the bank (29
 checks, the recorded figures matched) and cannot pass at the top. Figures
 come from the runs and commits that the tables name.
 
@@ -53,7 +60,7 @@ r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
 | Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 34 |
 | SLVT share | at most 25% | bank 2.5% in its final layout; top 14.0% at run 37's global route | runs 34 and 37 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 34, `428bbdb` |
-| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the current RTL and the final bank views reads -351.0 ps at placement, -437.1 ps after its tree and -321.6 ps at global route | runs 32 and 37 (`1d998bc`, tree on `547a198`) |
+| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the current RTL and the final bank views reads -351.0 ps at placement, -437.1 ps after its tree, -321.6 ps at global route and -294.4 ps routed and extracted (flow constraints, before the ECO) | runs 32 and 37 (`1d998bc`, tree on `547a198`) |
 | Hold at FF | met | bank +6.8 ps at sign-off (run 34); top +5.6 ps (run 32) | runs 34 and 32 |
 | Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 34 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 34 |
@@ -113,12 +120,16 @@ Each open item has its row in `signoff/pending`.
   placement reads -350.0 ps, from `rst_n` across the die into the stall
   and on to `rse_cmd_ready_reg`, and -244.5 ps at 705 `op_data` endpoints
   from `wb_num`. The input ports' 500 ps budget leaves about 550 ps to
-  cross the die, and the wires take 200 to 300 ps of it.
+  cross the die, and the wires take 200 to 300 ps of it. Run 37 reads
+  -321.6 ps at global route (`wb_num[47]` to `op_data[141]_reg`) and
+  -294.4 ps routed and extracted, before its ECO.
 - Flat timing across the hierarchy (`flat_timing_route`), on run 32's
   final netlists: -327.7 ps in the top, -124.6 ps into the banks, -103.3 ps
   out of them; FF, hold and shift pass.
-- Slews (`grf:electrical`): 253 pins over 0.32 ns at SS in run 32; the
-  routed ECO stage is now in the chain but has not run on a current layout.
+- Slews (`grf:electrical`): 253 pins over 0.32 ns at SS in run 32. On the
+  current RTL, run 37's routed and extracted database reads 11 slew and
+  capacitance misses under the flow's constraints before its ECO, which
+  repaired 2,536 cells but did not finish routing them.
 - Routing, LVS and the deck (`grf:routing`, `grf:lvs`, `grf:drc`): run 32
   left 7 router violations with 2 shorts in the spine and M7 spacing
   markers beside the straps, one of which the deck finds. Run 37's detailed
