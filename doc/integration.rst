@@ -21,8 +21,9 @@ The block is not signed off. The bank passes sign-off on its final layout
 (run 34, SIGNOFF PASS with 28 checks at commit ``428bbdb``, the same figures
 as run 25, runs record r21), and ``make handoff-grf_bank`` has built its
 views from that layout. The top's last final layout, that of run 32, fails
-sign-off (runs record r19), and the current top RTL has no final layout.
-Each miss stands in the sign-off pending list with its figure. The top's
+sign-off (runs record r19), and the current top RTL has no final layout:
+run 37 routed it, with 274 router violations left, and was stopped in its
+routed ECO (runs record r22). Each miss stands in the sign-off pending list with its figure. The top's
 views are therefore not built, and release 1.0 has not been made. Top views
 that you build from a later layout serve for floorplanning and early
 timing, and they will change.

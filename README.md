@@ -21,21 +21,21 @@ current commit's flow (run 34, sign-off at `428bbdb`, the same figures as
 run 25), and its hand-off views are built. The top does not, and release
 1.0 has not been made. Run 37 ran the top's current RTL through `make
 gds-grf` on the bank's final views as far as the routed ECO (runs record
-r22); its figures below
-run through global route, where it reads -321.6 ps at SS with 646
-overflowed edges (run 34: 109,797), its detailed route, which leaves
-274 router violations after sixteen rounds, and its routed and extracted
-database, which reads -294.4 ps at SS and +8.2 ps at FF with 11 slew and
-capacitance misses before the routed ECO. The ECO's route had not ended
-its first round when the run was stopped, so run 37 has no final layout. The top's last final layout is run
-32's, of earlier RTL, whose sign-off fails (runs record r19). Setup of the
-top stays open after three attempts: the input ports' 500 ps budget leaves
-about 550 ps to cross the die. `make signoff` has not run as one command,
-and on an empty build folder it would take more than twelve hours (5.8
-hours for the bank's stages of run 34, and 6.5 for the top's stages of run
-37 up to the point where it was stopped in its ECO). `signoff run --release` reads SIGNOFF PASS at the bank (29
-checks, the recorded figures matched) and cannot pass at the top. Figures
-come from the runs and commits that the tables name.
+r22); its figures below run through global route, where it reads -321.6 ps
+at SS with 646 overflowed edges (run 34: 109,797), its detailed route,
+which leaves 274 router violations after sixteen rounds, and its routed and
+extracted database, which reads -294.4 ps at SS and +8.2 ps at FF with 11
+slew and capacitance misses before the routed ECO. The ECO's route had not
+ended its first round when the run was stopped, so run 37 has no final
+layout. The top's last final layout is run 32's, of earlier RTL, whose
+sign-off fails (runs record r19). Setup of the top stays open after three
+attempts: the input ports' 500 ps budget leaves about 550 ps to cross the
+die. `make signoff` has not run as one command, and on an empty build
+folder it would take more than twelve hours (5.8 hours for the bank's
+stages of run 34, and 6.5 for the top's stages of run 37 up to the point
+where it was stopped in its ECO). `signoff run --release` reads SIGNOFF
+PASS at the bank (29 checks, the recorded figures matched) and cannot pass
+at the top. Figures come from the runs and commits that the tables name.
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
