@@ -2,7 +2,8 @@ The top through make on the final bank views
 ============================================
 
 Run 37 took the top's current RTL through ``make gds-grf`` on the bank's
-final views (run 34), on twelve threads. Its placement ran with the flow
+final views (run 34), on twelve threads, as far as the routed ECO stage,
+where it was stopped. Its placement ran with the flow
 of ``1d998bc``; its clock tree and every later stage with the tree of
 ``547a198``, written while the placement ran.
 
