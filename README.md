@@ -200,13 +200,13 @@ not their dates.
 | `make xcheck` | The four-state check after reset |
 | `make model` | The Murphi models (outside CI) |
 
-`.ci/run` passed on a clean clone with an empty HOME at `faf4f7c` in
-1,394 s (23.2 minutes) with nothing else running on the machine, and at
-`06593f4` in 1,366 s beside a sign-off run on two cores. The four-state
-check, the top's early check and the function checks of both levels run in
-the background, and both levels synthesize side by side. The top's function
-checks (787 s) and the bank's placement (596 s) set the time, so CI stays
-about 3 minutes over the 20 minute aim.
+`.ci/run` passed on a clean clone with an empty HOME at `a4c06d6` in
+1,026 s (17.1 minutes) with nothing else running on the machine, all 12
+steps passing; at `faf4f7c` it had taken 1,394 s. The four-state check, the
+top's early check and the function checks of both levels run in the
+background, and both levels synthesize side by side. The top's function
+checks (674 s), and synthesis (363 s) followed by the bank's placement
+(428 s), set the time.
 
 The bank's stages run on eight threads, and its ECOs on four; the top's
 on ten by default (`PNR_THREADS`), and run 37 on twelve. A run repeats exactly only at a fixed count.
