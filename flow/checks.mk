@@ -111,3 +111,26 @@ port-clocks:
 		grep -v '^port_clocks:' $$log | tail -n 5; echo "port-clocks: $(LEVEL) at $(CORNER) failed (exit $$status)"; exit 1; \
 	fi; \
 	echo "port-clocks: report in $(PORT_CLOCKS_OUT)/$(LEVEL)_$(CORNER).rpt"
+
+# Timed pins of the shift mode on one level's layout: check_setup may find
+# nothing but the clock gates' test pins left untimed.
+# SHIFT_CLOCKS_SDC swaps in other constraints.
+.PHONY: shift-clocks
+SHIFT_CLOCKS_STAGE ?= 6_final
+SHIFT_CLOCKS_OUT ?= $(BUILD)/shift_clocks
+SHIFT_CLOCKS_SDC ?= constraints/$(LEVEL)_shift.sdc
+
+shift-clocks:
+	@mkdir -p $(SHIFT_CLOCKS_OUT); \
+	log=$(SHIFT_CLOCKS_OUT)/$(LEVEL).log; \
+	echo "shift-clocks: $(LEVEL) at $(SHIFT_CLOCKS_STAGE) with $(SHIFT_CLOCKS_SDC), log in $$log"; \
+	SHIFT_CLOCKS_LEVEL=$(LEVEL) SHIFT_CLOCKS_ODB=$(BUILD)/$(LEVEL)/$(SHIFT_CLOCKS_STAGE).odb \
+		SHIFT_CLOCKS_SDC=$(abspath $(SHIFT_CLOCKS_SDC)) SHIFT_CLOCKS_BANK_LIB=$(BUILD)/grf_bank/grf_bank_SS.lib \
+		SHIFT_CLOCKS_REPORT=$(SHIFT_CLOCKS_OUT)/$(LEVEL).rpt \
+		openroad -no_init -no_splash -threads 2 -exit scripts/shift_clocks.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep '^shift_clocks:' $$log; \
+	if [ $$status -ne 0 ] || [ ! -s $(SHIFT_CLOCKS_OUT)/$(LEVEL).rpt ]; then \
+		grep -v '^shift_clocks:' $$log | tail -n 5; echo "shift-clocks: $(LEVEL) failed (exit $$status)"; exit 1; \
+	fi; \
+	echo "shift-clocks: report in $(SHIFT_CLOCKS_OUT)/$(LEVEL).rpt"

@@ -12,9 +12,11 @@ PNR_SDC_grf_bank ?= $(PNR_ROOT)/constraints/grf_bank_flow.sdc
 PNR_SDC_grf ?= $(PNR_ROOT)/constraints/grf_flow.sdc
 PNR_VIEWS_SDC_grf_bank ?= $(PNR_ROOT)/constraints/grf_bank_views.sdc
 
-# The flow SDCs source their neighbours, so a level hangs on all of its files
+# The flow SDCs source their neighbours, so a level hangs on the files they
+# read. The bank's stages read its flow and views SDCs, which source its
+# clocks and ports; its func and shift SDCs serve sign-off and hand-off only.
 PNR_SDC_FILES_grf_bank := $(sort $(PNR_SDC_grf_bank) $(PNR_VIEWS_SDC_grf_bank) \
-  $(wildcard $(dir $(PNR_SDC_grf_bank))grf_bank_*.sdc))
+  $(addprefix $(dir $(PNR_SDC_grf_bank)),grf_bank_clocks.sdc grf_bank_io.sdc))
 PNR_SDC_FILES_grf := $(sort $(PNR_SDC_grf) \
   $(filter-out $(dir $(PNR_SDC_grf))grf_bank_%,$(wildcard $(dir $(PNR_SDC_grf))grf_*.sdc)))
 

@@ -329,28 +329,6 @@ proc run {} {
   if {[regexp -line {^(Warning|Error).*} $log]} {
     fail "messages while reading $sdc"
   }
-  # Clock gates whose test enable is held at 1 pass no clock edge in
-  # OpenSTA, which would leave their registers untimed in shift. The scan
-  # enable is held at the scan flops' SE pins instead of at its port, so
-  # the gates see a free test enable and pass the clock.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_pins {}
-    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] {
-      lappend scan_pins [get_pins [get_full_name $cell]/SE]
-    }
-    set_case_analysis 1 $scan_pins
-
-    # The scan enable does not change while the chains shift, so its own
-    # paths into the clock gates' test pins are not timed.
-    set_false_path -from [get_ports scan_en]
-    set ::shift_gate_pins {}
-    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-      dict set ::shift_gate_pins [get_full_name $cell]/SE 1
-    }
-    puts "flat: scan_en held at [llength $scan_pins] scan flop pins, [dict size $::shift_gate_pins] clock gates left free"
-  }
-
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
@@ -444,23 +422,6 @@ proc run {} {
   set checks [string trim [read $stream]]
   close $stream
 
-  # In shift the clock gates' test pins are left untimed on purpose, so
-  # they are the only unconstrained endpoints that may stand.
-  if {$mode eq "shift" && [regexp {^Warning: There are (\d+) unconstrained endpoints\.\n(.*)$} $checks -> count names]} {
-    set others {}
-    foreach name [split $names \n] {
-      set name [string trim $name]
-      if {![dict exists $::shift_gate_pins $name]} {
-        lappend others $name
-      }
-    }
-    if {[llength [split $names \n]] != $count} {
-      fail "check_setup lists [llength [split $names \n]] of $count unconstrained endpoints"
-    } elseif {![llength $others]} {
-      puts "flat: check_setup finds only the $count clock-gate test pins left untimed in shift"
-      set checks ""
-    }
-  }
   if {$checks ne ""} {
     set unconstrained 0
     regexp {(\d+) unconstrained endpoints?} $checks -> unconstrained

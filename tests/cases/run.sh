@@ -44,6 +44,11 @@ expect_failure flat_missing_spef '^flat: ERROR missing input' \
     env FLAT_STAGE=place FLAT_CORNER=slow FLAT_TOP_SPEF="$out/none/grf.spef" FLAT_BANK_SPEF="$out/none/grf_bank.spef" \
     FLAT_REPORTS="$out/flat_missing_spef" sta -no_init -exit scripts/flat_timing.tcl
 
+# Shift clocks with scan enable held at its port, which stops the clock gates
+expect_failure shift_clocks_port_held '^shift_clocks: FAIL' \
+    make -s shift-clocks LEVEL=grf_bank SHIFT_CLOCKS_STAGE=3_place \
+    SHIFT_CLOCKS_SDC=tests/cases/grf_bank_shift_port_held.sdc SHIFT_CLOCKS_OUT="$out/shift_clocks"
+
 # Scan shift with a chain dropped, two flops swapped and one chain bypassed;
 # the script exits 0 only when it saw all three rejected
 echo "== scan_shift_bad: python3 tests/cases/scan_shift_bad.py"
