@@ -42,9 +42,9 @@
       "+test=nullify +seed=2",
       "+test=router +seed=3",
       "+test=rse +seed=4",
-      "+test=rse_link +seed=5",
-      "+test=debug +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=rse_link,rse_bsp_high +seed=5",
+      "+test=debug,debug_rse_stream +seed=6",
+      "+test=core_reset,debug_reset_answer +seed=7",
       "+test=fabric_reset +seed=8",
       "+test=workload +seed=9",
       "+test=random +seed=10",

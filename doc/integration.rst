@@ -436,12 +436,13 @@ Clocks
      - 8 ps
 
 Drive ``clk`` at 900 MHz and ``hclk`` at up to 400 MHz. The two clocks are
-asynchronous and may come from unrelated sources. Inside the block their
-only paths are the debug request, its acknowledge and the held fields,
-behind two-stage synchronisers and bounded to 1.0 ns by a maximum delay in
-the crossing constraints (the implementation plan, section Clocking). Every
-delay carries a 5% derate early and late on cells and wires, and the SRAMs
-10%.
+asynchronous and may come from unrelated sources. ``hclk`` may stop, or not
+run at all, while no debug access is in progress, because the core side
+does not need it. Inside the block the only paths between the clocks are
+the debug request, its acknowledge and the held fields, behind two-stage
+synchronisers and bounded to 1.0 ns by a maximum delay in the crossing
+constraints (the implementation plan, section Clocking). Every delay
+carries a 5% derate early and late on cells and wires, and the SRAMs 10%.
 
 Budgets and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,7 +566,8 @@ directly.
        ``dc_req_valid`` and ``dc_rsp_ready`` are low.
      - Not affected
    * - Debug slave
-     - The core side closes, and an access waiting for it ends with ERROR.
+     - The core side closes. A waiting access that it has not carried out
+       ends with ERROR, and one that it has carried out ends with OKAY.
        STATUS bit 0 is set while the core side is closed.
      - The slave is idle with ``hreadyout`` high and ``hresp`` OKAY. A held
        low-half write and the captured register are dropped. The core side
@@ -640,8 +642,13 @@ not (runs record r12). Take each chain's polarity from its list, which also
 names any inverter on the path.
 
 Shift both clocks at 100 MHz with ``scan_en`` high. The ``shift``
-constraints hold ``scan_en`` high by case analysis and run both clocks at
-10 ns, with every port timed as given under Ports of the top. Capture cycles
+constraints run both clocks at 10 ns, with every port timed as given under
+Ports of the top. They hold scan enable high at the scan flops' SE pins
+and at the banks' ``scan_en`` pins, not at the port, because OpenSTA
+passes no clock through a clock gate whose test enable is held high. The
+paths from ``scan_en`` to the clock gates' test pins are false paths in
+this mode, so those test pins are its only untimed pins (``make
+shift-clocks``). Capture cycles
 with ``scan_en`` low fall under the ``func`` constraints. Change ``scan_en``
 only with the clocks stopped, because the ``func`` constraints hold it low
 and no mode times a change of it at the core clock (runs record r17).

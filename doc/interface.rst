@@ -202,10 +202,14 @@ Write router and stall
        block. Registered.
 
 Each bank accepts two writes per cycle. Accepted results are written to
-their banks in the next cycle, two per bank, lowest slots first. When an
-issue cycle brings more than two results for one bank, the rest are held
-and ``stall`` is high until they are written: three or four results for
-one bank cost one stall cycle, five or six two, and seven or eight three.
+their banks ``WB_STAGES`` cycles after they are accepted, two per bank,
+lowest slots first. ``WB_STAGES`` is a parameter of ``grf``, 1 or 2. When
+an issue cycle ``w`` brings more than two results for one bank, the rest
+are held and ``stall`` is high until they are written: three or four
+results for one bank cost one stall cycle, five or six two, and seven or
+eight three. With ``WB_STAGES`` = 1 these stall cycles start in ``w+1``.
+With ``WB_STAGES`` = 2 they start after the next issue cycle, so three
+results for one bank leave ``stall`` low in ``w+1`` and high in ``w+2``.
 Results for different banks never stall. Withdrawn results do not count.
 
 ``stall`` is also high:
@@ -214,11 +218,18 @@ Results for different banks never stall. Withdrawn results do not count.
   and in the first cycle after ``rst_n`` is sampled high again (see Resets);
 * from the cycle after an RSE command is accepted until the RSE has
   finished with the bank ports;
-* from the cycle after a debug access reaches the core side until it has
+* from the cycle after the core side takes a debug access until it has
   finished with the bank ports.
 
-The RSE and the debug slave never use the bank ports at the same time. A
-debug access that arrives while the RSE is busy waits for it.
+The RSE and the debug slave never use the bank ports at the same time. Once
+a debug access reaches the core side, ``rse_cmd_ready`` is low from the
+next cycle until the access is done. The access therefore waits only for
+the RSE command that is running, or that is taken in the cycle in which the
+access arrives, and no new background move starts on the cache link
+meanwhile. An access to RSE state also waits for the cache transfers
+already in flight. When that command waits neither for the link nor for
+held results, a register access is taken at most 27 cycles after it
+arrives (behind a spill of 96 taken in that cycle).
 
 Register stack engine
 ---------------------
@@ -252,18 +263,22 @@ Commands
    * - ``rse_cmd_ready``
      - out
      - 1
-     - The RSE can take a command. Low in reset, while ``stall`` is high
-       and while the RSE is busy.
+     - The RSE can take a command. Low in reset, while ``stall`` is high,
+       while the RSE is busy, while a debug access waits or runs on the
+       core side, and while slots move over the cache link. A presented
+       command starts no new move and waits only for the transfers in
+       flight.
 
 A command is accepted in a cycle in which ``rse_cmd_valid``,
 ``rse_cmd_ready`` and ``rst_n`` are all high. ``rse_cmd_ready`` is
 registered, and it is high only in cycles in which ``stall`` is low, so such
 a cycle is always an issue cycle.
 
-The RSE keeps three values. The backing-store pointer ``bsp`` is the number
-of the next free slot. The on-die count ``ondie`` is the number of slots,
-just below ``bsp``, that are held in the block. The base address ``base``
-is the byte address of slot 0 in memory. All three are zero after reset.
+The RSE keeps three values. The backing-store pointer ``bsp``, 64 bits
+wide, is the number of the next free slot. The on-die count ``ondie`` is
+the number of slots, just below ``bsp``, that are held in the block. The
+base address ``base`` is the byte address of slot 0 in memory. All three
+are zero after reset.
 
 * Spill ``N`` stores registers into slots ``bsp`` to ``bsp+N-1`` and adds
   ``N`` to ``bsp``. Slot ``s`` takes register ``32 + (s mod 96)`` with its
@@ -289,10 +304,19 @@ Timing
 The RSE moves four registers per cycle. A spill of ``N`` registers taken in
 cycle ``c`` holds ``stall`` high from ``c+1`` for ``ceil(N/4)`` cycles,
 so a 96-register spill stalls the core for 24 cycles. A fill holds
-``stall`` for ``ceil(N/4) + 1`` cycles. Either command adds one stall cycle
-for each cycle in which results accepted before the command are still
-being written (for example after three or more results to one bank in
-cycle ``c``).
+``stall`` for ``ceil(N/4) + 1`` cycles. Here ``N`` is the number of
+registers moved. A fill of more than ``bsp`` registers stalls for the
+``bsp`` slots that it fills, and a command that moves nothing (a count of
+0, or a fill with ``bsp`` at zero) does not stall. Load base takes effect
+in its own cycle and raises no stall.
+
+A spill or fill adds one stall cycle for each cycle in which results
+accepted before the command are still being written (for example after
+three or more results for one bank in cycle ``c``). With ``WB_STAGES`` = 2,
+a spill or fill taken in an issue cycle that also accepts results stalls
+one cycle longer than with ``WB_STAGES`` = 1. A spill of 8 with one result
+then stalls for 3 cycles instead of 2, and a fill of 8 with eight results
+for one bank for 7 instead of 6.
 
 The block holds up to 2048 slots on die. When a spill would leave fewer
 than 96 free slots, or when fewer than 96 slots are on die while older
@@ -302,8 +326,9 @@ A spill that finds fewer than ``N`` free slots, or a fill that finds fewer
 than ``N`` slots on die while more are in memory, first waits for the link
 with ``stall`` high. Each transfer takes at least one cycle, so frames
 spilled back to back run at the rate of the link once the on-die store is
-full: 127 cycles for each 96-register frame with a cache that takes a
-request in every cycle. The spill-store SRAMs are single-ported, so an
+full. With a cache that takes a request in every cycle, that rate is 128.5
+cycles on average for each 96-register frame (127 plus its one or two NaT
+collection writes). The spill-store SRAMs are single-ported, so an
 eviction does not overlap a spill.
 
 ``rse_cmd_ready`` stays low after a command until its NaT bookkeeping is
@@ -328,6 +353,10 @@ slots before it.
 
 Bit ``i`` of collection ``c`` is the NaT bit of slot ``63c+i``. Bit 63 is
 written as zero.
+
+Byte addresses are taken modulo 2^64, so every slot below 63 x 2^55, just
+under 2^61, has an address of its own. At the spill rate given under
+Timing, ``bsp`` would need over a century at 900 MHz to get there.
 
 The RSE writes a collection to memory right after the last slot of that
 collection, and reads it back before the first slot of that collection
@@ -462,7 +491,8 @@ Address map
      - ``NAT``
      - read, write
      - Bit 0. Read: the NaT bit captured by the last ``REG_LO`` read.
-       Write: the NaT bit for the next register write.
+       Write: the NaT bit for later register writes, kept until ``NAT`` is
+       written again.
    * - ``0x404``
      - ``STATUS``
      - read
@@ -472,7 +502,8 @@ Address map
    * - ``0x408``
      - ``RSE_BSP``
      - read, write
-     - ``bsp``, bits 31 to 0.
+     - ``bsp``, bits 31 to 0. ``bsp`` is 64 bits wide, and a write sets
+       bits 31 to 0 and clears bits 63 to 32.
    * - ``0x40C``
      - ``RSE_ONDIE``
      - read
@@ -480,13 +511,14 @@ Address map
    * - ``0x410``
      - ``RSE_BASE_LO``
      - read, write
-     - ``base``, bits 31 to 0.
+     - ``base``, bits 31 to 0. Bits 2 to 0 read as zero.
    * - ``0x414``
      - ``RSE_BASE_HI``
      - read, write
      - ``base``, bits 63 to 32.
 
-Any other address ends with ERROR.
+Any other address ends with ERROR, as does a write to ``STATUS`` or
+``RSE_ONDIE``. Bits that the table does not name read as zero.
 
 A register is read and written as one 64-bit value, never torn:
 
@@ -495,12 +527,14 @@ A register is read and written as one 64-bit value, never torn:
 * A read of ``REG_HI[n]`` returns the high half captured by the last
   ``REG_LO`` read, whatever its register, and does not reach the core.
 * A write of ``REG_LO[n]`` is held in the slave with its byte enables, and
-  sets STATUS bit 1.
+  sets STATUS bit 1. A second ``REG_LO`` write to the same register merges
+  its enabled bytes into the held half, and one to another register
+  replaces it.
 * A write of ``REG_HI[n]`` writes register ``n`` through the core side:
   the held low half with its byte enables, if one is held, the high half
-  with the byte enables of this write, and the NaT bit of ``NAT``. It
-  clears the held low half. A held low half for another register is
-  dropped.
+  with the byte enables of this write, and the NaT bit of ``NAT``. Once
+  the write is done it clears the held low half, and a held low half for
+  another register is dropped with it.
 
 Byte enables follow ``hsize`` and ``haddr[1:0]``: a byte write enables one
 byte, a halfword two, a word four.
@@ -508,18 +542,27 @@ byte, a halfword two, a word four.
 A write of ``RSE_BSP`` sets ``bsp`` and clears ``ondie``. The RSE then
 spends 33 cycles deriving the memory address of ``bsp``, during which it
 takes no command and no other RSE-state access. A write of
-``RSE_BASE_LO`` or ``RSE_BASE_HI`` sets that half of ``base``. These writes
-and the reads of RSE state reach the core side and wait while the RSE is
-busy.
+``RSE_BASE_LO`` or ``RSE_BASE_HI`` sets that half of ``base``. A narrow
+write to ``RSE_BSP``, ``RSE_BASE_LO`` or ``RSE_BASE_HI`` changes only the
+bytes of the word that it enables. These writes and the reads of RSE state
+go through the core side.
 
 A ``REG_LO`` read is a debug read and a ``REG_HI`` write a debug write in
 the ordering rule. The core side takes such an access in an issue cycle
-``c`` with the RSE idle, raises ``stall`` from ``c+1``, and the access takes
-effect after the results of ``c``. It sees every result accepted up to
-``c`` and none after it.
+``c`` with no RSE command running, raises ``stall`` from ``c+1``, and the
+access takes effect after the results of ``c``. It sees every result
+accepted up to ``c`` and none after it.
 
 ``hreadyout`` is low while an access waits for the core side. The wait is
 at least four ``hclk`` cycles for the synchronisers.
+
+The core side answers every request that it sees, as done or refused. It
+refuses a request that it sees while it is in reset or closed, and it holds
+its answer through its own reset until the request falls. An access that
+the core side has carried out ends with OKAY, and one that it has refused
+ends with ERROR. An access to the core side that starts while ``STATUS``
+bit 0 reads 1 ends with ERROR without reaching the core side. An access
+that ends with ERROR has had no effect.
 
 Resets
 ------
@@ -544,9 +587,11 @@ When ``rst_n`` is sampled low at an edge:
 * the RSE returns to idle with ``bsp``, ``ondie`` and ``base`` at zero,
   and forgets an outstanding cache read;
 * ``rse_cmd_ready``, ``dc_req_valid`` and ``dc_rsp_ready`` are low;
-* the core side closes, and a debug access waiting for it ends with
-  ERROR. It opens again once it has seen the slave's request low, so a
-  reset of any length, even one ``clk`` cycle, ends the waiting access.
+* the core side closes. A waiting debug access that the core side has not
+  carried out ends with ERROR, and one that it has carried out ends with
+  OKAY. The core side opens again once it has seen the slave's request
+  low, so a reset of any length, even one ``clk`` cycle, ends the waiting
+  access.
 
 Let ``x`` be the first cycle with ``rst_n`` high. ``stall`` is high in
 ``x`` and ``x+1``, and ``x+2`` is the first issue cycle, in which reads,
@@ -559,12 +604,13 @@ low.
 ~~~~~~~~~~~
 
 When ``hresetn`` is low, the slave is idle, ``hreadyout`` is high and
-``hresp`` is OKAY. A held low-half write and the captured register are
-dropped. The core side finishes or drops a debug access that was in
-progress, without changing ``stall`` for more than the access itself. The
-slave takes a new transfer from the first ``hclk`` cycle with ``hresetn``
-high, and starts its request to the core side once the acknowledge of the
-previous request is low.
+``hresp`` is OKAY. A held low-half write is dropped. Afterwards ``REG_HI``
+and ``NAT`` read zero until the next ``REG_LO`` read, and the NaT bit for
+register writes is zero until ``NAT`` is written. The core side finishes or
+drops a debug access that was in progress, without changing ``stall`` for
+more than the access itself. The slave takes a new transfer from the first
+``hclk`` cycle with ``hresetn`` high, and starts its request to the core
+side once the acknowledge of the previous request is low.
 
 Where requests meet
 -------------------
@@ -583,7 +629,7 @@ Where requests meet
      - As the ordering rule says.
    * - A result presented in a stall cycle
      - Not accepted. The core presents it again.
-   * - Results for three or more registers of one bank
+   * - Three or more results for one bank
      - Accepted together, written over the next cycles behind ``stall``.
    * - An RSE command and results or reads in the same cycle
      - The command takes effect after that cycle's results.
@@ -591,12 +637,15 @@ Where requests meet
      - Reads accepted from two issue cycles before the fill on return the
        filled value.
    * - A debug access while the RSE is busy
-     - The access waits until the RSE is done.
+     - The access waits for the command that is running, and an access to
+       RSE state also for the cache transfers in flight. No new command or
+       background move starts meanwhile.
    * - A debug register write and a core result in the same cycle
      - The core result is accepted in an issue cycle before the debug write
        takes effect, so the debug write wins.
    * - An RSE command while a debug access is on the core side
-     - ``rse_cmd_ready`` is low until the debug access is done.
+     - ``rse_cmd_ready`` is low until the debug access is done. A command
+       taken in the cycle in which the access arrives runs first.
    * - ``RSE_BSP`` written by debug and an RSE command
      - Ordered by the cycle in which each takes effect on the core side.
    * - Eviction of a slot and a fill of it

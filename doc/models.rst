@@ -198,7 +198,7 @@ specification.
      - 96
    * - Largest ``bsp``
      - 6
-     - unbounded
+     - 64 bits, every slot below 63 x 2^55 at its own address
    * - Base addresses
      - 2 (in doublewords, overlapping)
      - any

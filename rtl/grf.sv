@@ -219,6 +219,7 @@ module grf #(
   logic [63:0]         refill_data;
   logic [3:0][63:0]    sram_rdata;
   logic                dbg_busy;
+  logic                dbg_wait;
   logic                state_we;
   logic [1:0]          state_sel;
   logic [31:0]         state_wdata;
@@ -237,6 +238,7 @@ module grf #(
     .rse_cmd_ready  (rse_cmd_ready),
     .stall_next     (stall_next),
     .dbg_busy       (dbg_busy),
+    .dbg_wait       (dbg_wait),
     .accept         (rse_accept),
     .busy_next      (rse_busy_next),
     .cmd_busy       (rse_cmd_busy),
@@ -280,6 +282,7 @@ module grf #(
   logic         dbg_req_nat;
   logic [1:0]   dbg_req_sel;
   logic         dbg_ack;
+  logic         dbg_ack_refused;
   logic [63:0]  dbg_ack_rdata;
   logic         dbg_ack_nat;
   logic         dbg_closed;
@@ -305,6 +308,7 @@ module grf #(
     .req_nat    (dbg_req_nat),
     .req_sel    (dbg_req_sel),
     .ack        (dbg_ack),
+    .ack_refused (dbg_ack_refused),
     .ack_rdata  (dbg_ack_rdata),
     .ack_nat    (dbg_ack_nat),
     .core_reset (dbg_closed)
@@ -335,6 +339,7 @@ module grf #(
     .req_nat        (dbg_req_nat),
     .req_sel        (dbg_req_sel),
     .ack            (dbg_ack),
+    .ack_refused    (dbg_ack_refused),
     .ack_rdata      (dbg_ack_rdata),
     .ack_nat        (dbg_ack_nat),
     .closed         (dbg_closed),
@@ -344,6 +349,7 @@ module grf #(
     .rse_idle       (rse_idle),
     .busy           (dbg_busy),
     .busy_next      (dbg_busy_next),
+    .waiting        (dbg_wait),
     .wb_pending     (wb_pending),
     .wb_pending_next (wb_pending_next),
     .wb_clear_after (wb_clear_after),

@@ -26,6 +26,7 @@ module grf_debug_ahb (
 
   // answer from the core side, held while ack is high
   input  logic         ack,
+  input  logic         ack_refused,
   input  logic [63:0]  ack_rdata,
   input  logic         ack_nat,
   input  logic         core_reset
@@ -209,28 +210,30 @@ module grf_debug_ahb (
         STATE_START: begin
           if (core_reset_sync) begin
             state <= STATE_ERROR_FIRST;
-            if (phase_kind == KIND_REG_WRITE) begin
-              held_valid <= 1'b0;
-            end
           end else if (ack_free) begin
             state <= STATE_WAIT;
             req <= 1'b1;
-            if (phase_kind == KIND_REG_WRITE) begin
-              held_valid <= 1'b0;
-            end
           end
         end
+
+        // A raised request ends only on the core side's answer, which
+        // tells whether the access was carried out. The held low half is
+        // used up only by a register write that was carried out.
         STATE_WAIT: begin
           if (ack_sync) begin
-            state <= STATE_IDLE;
             req <= 1'b0;
-            if (req_kind == KIND_REG_READ) begin
-              capture_high <= ack_rdata[63:32];
-              capture_nat <= ack_nat;
+            if (ack_refused) begin
+              state <= STATE_ERROR_FIRST;
+            end else begin
+              state <= STATE_IDLE;
+              if (req_kind == KIND_REG_WRITE) begin
+                held_valid <= 1'b0;
+              end
+              if (req_kind == KIND_REG_READ) begin
+                capture_high <= ack_rdata[63:32];
+                capture_nat <= ack_nat;
+              end
             end
-          end else if (core_reset_sync) begin
-            state <= STATE_ERROR_FIRST;
-            req <= 1'b0;
           end
         end
         STATE_ERROR_FIRST: state <= STATE_ERROR_LAST;
@@ -245,9 +248,6 @@ module grf_debug_ahb (
           state <= STATE_ERROR_FIRST;
         end else if (decode_core && core_reset_sync) begin
           state <= STATE_ERROR_FIRST;
-          if (decode_kind == KIND_REG_WRITE) begin
-            held_valid <= 1'b0;
-          end
         end else if (decode_core) begin
           state <= STATE_START;
         end else begin

@@ -14,6 +14,7 @@ module grf_debug_core (
   input  logic                req_nat,
   input  logic [1:0]          req_sel,
   output logic                ack,
+  output logic                ack_refused,
   output logic [63:0]         ack_rdata,
   output logic                ack_nat,
   output logic                closed,
@@ -25,6 +26,7 @@ module grf_debug_core (
   input  logic                rse_idle,
   output logic                busy,
   output logic                busy_next,
+  output logic                waiting,
   input  logic                wb_pending,
   input  logic                wb_pending_next,
   input  logic                wb_clear_after,
@@ -88,6 +90,7 @@ module grf_debug_core (
   logic        state_read;
 
   assign live = !closed && req_sync && !ack && phase == PHASE_IDLE;
+  assign waiting = live;
   assign ports_free = !rse_accept && !rse_cmd_busy && (!req_kind[1] || rse_idle);
   assign take = live && !stall && rst_n && ports_free;
   assign read_ready = !wb_pending || wb_clear_after;
@@ -100,7 +103,6 @@ module grf_debug_core (
       phase <= PHASE_IDLE;
       closed <= 1'b1;
       busy <= 1'b0;
-      ack <= 1'b0;
       own_rd <= '0;
       own_out <= '0;
       state_we <= 1'b0;
@@ -112,11 +114,6 @@ module grf_debug_core (
       // open once req is seen low
       if (!req_sync) begin
         closed <= 1'b0;
-      end
-
-      // release ack when req falls
-      if (ack && !req_sync) begin
-        ack <= 1'b0;
       end
 
       // step the access
@@ -153,24 +150,37 @@ module grf_debug_core (
         // cycle. own_rd stays low until then to keep SD unchanged.
         PHASE_READ_SELECT: phase <= PHASE_READ_OUT;
 
-        // Raise ack only while req is still seen high. A request withdrawn by
-        // hresetn after it was taken then ends without a late ack.
-        PHASE_READ_OUT: begin
-          phase <= PHASE_IDLE;
-          ack <= req_sync;
-        end
+        PHASE_READ_OUT: phase <= PHASE_IDLE;
         PHASE_WRITE: begin
           if (!wb_pending) begin
             phase <= PHASE_IDLE;
-            ack <= req_sync;
           end
         end
-        PHASE_STATE: begin
-          phase <= PHASE_IDLE;
-          ack <= req_sync;
-        end
+        PHASE_STATE: phase <= PHASE_IDLE;
         default: phase <= PHASE_IDLE;
       endcase
+    end
+  end
+
+  // Answer every request that is seen high, as done or refused, and hold the
+  // answer until the request is seen low, through the core reset too. In
+  // reset or while closed the request is refused, unless its register write
+  // reaches the bank at this edge. A request withdrawn by hresetn before the
+  // access ends gets no answer.
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      ack <= 1'b0;
+    end else if (!ack) begin
+      if (reset) begin
+        ack <= 1'b1;
+        ack_refused <= !(|wr_en);
+      end else if (closed) begin
+        ack <= 1'b1;
+        ack_refused <= 1'b1;
+      end else if (finish) begin
+        ack <= 1'b1;
+        ack_refused <= 1'b0;
+      end
     end
   end
 

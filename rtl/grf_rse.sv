@@ -15,6 +15,7 @@ module grf_rse (
   // stall and ownership
   input  logic                stall_next,
   input  logic                dbg_busy,
+  input  logic                dbg_wait,
   output logic                accept,
   output logic                busy_next,
   output logic                cmd_busy,
@@ -170,13 +171,13 @@ module grf_rse (
   assign kill = !rst_n || reset;
 
   // hold the RSE state
-  logic [31:0] bsp_q;
+  logic [63:0] bsp_q;
   logic [11:0] ondie_q;
   logic [63:0] base_q;
   logic [6:0]  top_mod96_q;
   logic [4:0]  top_mod21_q;
   logic [6:0]  top_word_q;
-  logic [32:0] bottom_dword_q;
+  logic [60:0] bottom_dword_q;
   logic [6:0]  bottom_collection_q;
   logic        convert_q;
   logic [4:0]  convert_bit_q;
@@ -187,7 +188,10 @@ module grf_rse (
 
   // The oldest slot on die, bsp - ondie, is kept as its backing-store
   // doubleword index s + s div 63, which is 64 * (s div 63) + s mod 63, so
-  // its low six bits are the position in the collection.
+  // its low six bits are the position in the collection. The index and its
+  // copies wrap at 2^61, which keeps the byte address right modulo 2^64.
+  // Whether slots are left in memory is therefore told from bsp and ondie
+  // rather than from the index.
   assign top_pos = '{lo: bsp_q[10:0], mod96: top_mod96_q, mod21: top_mod21_q, word: top_word_q};
   assign bottom_lo = bsp_q[10:0] - ondie_q[10:0];
 
@@ -231,9 +235,9 @@ module grf_rse (
 
   // The command inputs arrive late, so only short compares follow them.
   // Note that bsp is never below ondie.
-  assign bsp_small = bsp_q[31:7] == 25'd0;
-  assign bsp_empty = bsp_q == 32'd0;
-  assign all_on_die = bsp_q == 32'(ondie_q);
+  assign bsp_small = bsp_q[63:7] == 57'd0;
+  assign bsp_empty = bsp_q == 64'd0;
+  assign all_on_die = bsp_q == 64'(ondie_q);
   assign free_slots = 12'd2048 - ondie_q;
   assign count_req = (cmd_fill && bsp_small && bsp_q[6:0] < count_clip) ? bsp_q[6:0] : count_clip;
   assign accept_move = cmd_take && !cmd_load && rse_cmd_count != 7'd0 && !(cmd_fill && bsp_empty);
@@ -528,9 +532,9 @@ module grf_rse (
   logic [6:0]  collection_word_q;
   logic [10:0] walk_lo_q;
   logic [6:0]  walk_collection_q;
-  logic [32:0] walk_dword_q;
-  logic [32:0] read_dword_q;
-  logic [32:0] data_dword_q;
+  logic [60:0] walk_dword_q;
+  logic [60:0] read_dword_q;
+  logic [60:0] data_dword_q;
   logic        read_valid_q;
   logic        read_collection_q;
   logic        read_end_q;
@@ -544,7 +548,7 @@ module grf_rse (
   logic        evict_empty;
   logic [10:0] walk_lo;
   logic [6:0]  walk_collection;
-  logic [32:0] walk_dword;
+  logic [60:0] walk_dword;
   logic        walk_end;
   logic [11:0] ondie_after;
   logic        background;
@@ -571,17 +575,19 @@ module grf_rse (
 
   // The need is registered so that idle comes from flops and falls a cycle
   // before a transfer starts. A debug access taken while idle is high then
-  // holds the link off with dbg_busy.
+  // holds the link off with dbg_busy. A waiting debug access starts no new
+  // move and clears the need, so that idle rises once the transfers in
+  // flight are done.
   logic link_want_q;
 
   always_ff @(posedge clk) begin
     if (kill)
       link_want_q <= 1'b0;
     else
-      link_want_q <= state_q == CMD_IDLE && !convert_q && (ondie_after > 12'd1952 || (ondie_q < 12'd96 && bottom_dword_q != 33'd0));
+      link_want_q <= state_q == CMD_IDLE && !convert_q && !dbg_wait && (ondie_after > 12'd1952 || (ondie_q < 12'd96 && !all_on_die));
   end
 
-  assign background = link_want_q && state_q == CMD_IDLE && !rse_cmd_valid && !dbg_busy && !convert_q;
+  assign background = link_want_q && state_q == CMD_IDLE && !rse_cmd_valid && !dbg_busy && !dbg_wait && !convert_q;
   assign evict_want = (background && ondie_after > 12'd1952) || (state_q == CMD_WAIT && !op_fill_q && 13'(ondie_after) + 13'(left_q) > 13'd2048);
 
   // The last slot of a stale collection waits for the link to fetch the
@@ -626,7 +632,7 @@ module grf_rse (
 
     // give every item the next doubleword
     if (issue_slot || issue_collection) begin
-      walk_dword_q <= walk_dword + 33'd1;
+      walk_dword_q <= walk_dword + 61'd1;
       read_dword_q <= walk_dword;
     end
     data_dword_q <= read_dword_q;
@@ -647,7 +653,7 @@ module grf_rse (
 
   // refill one slot at a time
   logic        link_collection_q;
-  logic [32:0] link_dword_q;
+  logic [60:0] link_dword_q;
   logic        rsp_ready_q;
   logic        third_q;
   logic        third_macro_q;
@@ -674,7 +680,7 @@ module grf_rse (
   logic        stale_take;
   logic        fetch_q;
 
-  assign refill_want = (background && ondie_q < 12'd96 && bottom_dword_q != 33'd0) || (state_q == CMD_WAIT && op_fill_q && ondie_q < 12'(left_q));
+  assign refill_want = (background && ondie_q < 12'd96 && !all_on_die) || (state_q == CMD_WAIT && op_fill_q && ondie_q < 12'(left_q));
   assign refill_start = link_q == LINK_IDLE && evict_empty && (refill_want || stale_fetch);
   assign rsp_take = dc_rsp_valid && rsp_ready_q;
   assign collect_take = rsp_take && link_collection_q;
@@ -751,15 +757,15 @@ module grf_rse (
   // is read from the doubleword just above it. A stale collection lies
   // above its slot instead, at the end of the same 64 doublewords. The
   // index is registered a cycle before the request is formed.
-  logic [32:0] link_dword_next;
+  logic [60:0] link_dword_next;
 
   always_comb begin
     if (link_q == LINK_IDLE && stale_start)
-      link_dword_next = {bottom_dword_q[32:6], 6'd63};
+      link_dword_next = {bottom_dword_q[60:6], 6'd63};
     else if (link_q == LINK_RSP && !stale_hit)
-      link_dword_next = link_dword_q - 33'd1;
+      link_dword_next = link_dword_q - 61'd1;
     else
-      link_dword_next = bottom_dword_q - 33'd1;
+      link_dword_next = bottom_dword_q - 61'd1;
   end
 
   // pick the fetched word of the oldest slot
@@ -815,7 +821,7 @@ module grf_rse (
 
   // Every entry carries its address, formed from flops when it enters, so
   // that the handshakes only steer finished values.
-  assign push_addr = base_q + {28'd0, data_valid_q ? data_dword_q : link_dword_q, 3'd0};
+  assign push_addr = base_q + {data_valid_q ? data_dword_q : link_dword_q, 3'd0};
 
   assign keep0_valid = req_taken ? mid_valid_q : req_valid_q;
   assign keep0_collection = req_taken ? mid_collection_q : req_collection_q;
@@ -1075,7 +1081,7 @@ module grf_rse (
   logic        slot_move;
   logic        slot_back;
   logic [11:0] ondie_moved;
-  logic [32:0] bottom_moved;
+  logic [60:0] bottom_moved;
   logic [6:0]  collection_moved;
 
   assign slot_move = evict_take_slot || refill_done;
@@ -1084,18 +1090,19 @@ module grf_rse (
 
   always_comb begin
     if (slot_back) begin
-      bottom_moved = bottom_dword_q - ((bottom_dword_q[5:0] == 6'd0) ? 33'd2 : 33'd1);
+      bottom_moved = bottom_dword_q - ((bottom_dword_q[5:0] == 6'd0) ? 61'd2 : 61'd1);
       collection_moved = (bottom_dword_q[5:0] == 6'd0) ? refill_collection : bottom_collection_q;
     end else begin
-      bottom_moved = bottom_dword_q + ((bottom_dword_q[5:0] == 6'd62) ? 33'd2 : 33'd1);
+      bottom_moved = bottom_dword_q + ((bottom_dword_q[5:0] == 6'd62) ? 61'd2 : 61'd1);
       collection_moved = (bottom_dword_q[5:0] == 6'd62) ? collection_next(bottom_collection_q) : bottom_collection_q;
     end
   end
 
   // A written bsp is converted one bit per cycle, most significant first,
   // into its remainders and into the doubleword index of the oldest slot.
+  // The write clears bits 63 to 32, so 32 steps cover it.
   assign convert_d = (convert_q && convert_bit_q != 5'd0) || (state_we && state_sel == 2'd0);
-  assign convert_in = bsp_q[convert_bit_q];
+  assign convert_in = bsp_q[6'(convert_bit_q)];
   assign convert_mod96 = {top_mod96_q, convert_in};
   assign convert_mod21 = {top_mod21_q, convert_in};
   assign convert_over21 = convert_mod21 >= 6'd21;
@@ -1117,7 +1124,7 @@ module grf_rse (
       convert_q <= 1'b0;
       stale_q <= 1'b0;
     end else if (state_we && state_sel == 2'd0) begin
-      bsp_q <= state_wdata;
+      bsp_q <= 64'(state_wdata);
       ondie_q <= '0;
       top_mod96_q <= '0;
       top_mod21_q <= '0;
@@ -1131,7 +1138,7 @@ module grf_rse (
       top_mod96_q <= (convert_mod96 >= 8'd96) ? 7'(convert_mod96 - 8'd96) : convert_mod96[6:0];
       top_mod21_q <= convert_over21 ? 5'(convert_mod21 - 6'd21) : convert_mod21[4:0];
       top_word_q <= (convert_word >= 8'd126) ? 7'(convert_word - 8'd126) : convert_word[6:0];
-      bottom_dword_q <= {bottom_dword_q[31:6], convert_over63, convert_pos};
+      bottom_dword_q <= {bottom_dword_q[59:6], convert_over63, convert_pos};
       bottom_collection_q <= (convert_collection >= 8'd126) ? 7'(convert_collection - 8'd126) : convert_collection[6:0];
       convert_q <= convert_d;
       convert_bit_q <= convert_bit_q - 5'd1;
@@ -1139,7 +1146,7 @@ module grf_rse (
       stale_pos_q <= convert_pos;
     end else begin
       if (fire) begin
-        bsp_q <= bsp_q + {{28{delta_top[3]}}, delta_top};
+        bsp_q <= bsp_q + {{60{delta_top[3]}}, delta_top};
         top_mod96_q <= top_step.mod96;
         top_mod21_q <= top_step.mod21;
         top_word_q <= top_step.word;
@@ -1172,7 +1179,7 @@ module grf_rse (
       base_q[63:32] <= state_wdata;
   end
 
-  assign bsp = bsp_q;
+  assign bsp = bsp_q[31:0];
   assign ondie = ondie_q;
   assign base = base_q;
 
@@ -1188,10 +1195,11 @@ module grf_rse (
   assign idle = state_q == CMD_IDLE && link_empty && !link_want_q && !convert_q;
 
   // The stall of the next cycle comes last, after the router's count of
-  // the late results.
+  // the late results. A debug access waiting on the core side holds new
+  // commands off, because it is taken only in an issue cycle with no command.
   logic ready_next;
 
-  assign ready_next = !kill && !dbg_busy && state_d == CMD_IDLE && link_empty_next && !convert_d;
+  assign ready_next = !kill && !dbg_busy && !dbg_wait && state_d == CMD_IDLE && link_empty_next && !convert_d;
 
   // End the ready in a gate of its own, since stall_next comes late.
   logic ready_block;

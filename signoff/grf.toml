@@ -89,8 +89,8 @@ reason = "The request fields are loaded at the hclk edge at which the request ri
 
 [[crossing]]
 scheme = "qualified"
-from = ["dbg_ack_rdata[*]_reg", "dbg_ack_nat_reg"]
-reason = "The read data are loaded as the core side ends an access, at the clk edge at which the acknowledge rises, and hold until it ends another. hclk captures them only in the cycle in which its synchronised acknowledge is first seen high."
+from = ["dbg_ack_rdata[*]_reg", "dbg_ack_nat_reg", "dbg_ack_refused_reg"]
+reason = "The read data and the refused flag are loaded as the core side answers a request, at the clk edge at which the acknowledge rises, and hold until the next answer. hclk reads them only in the cycle in which its synchronised acknowledge is first seen high."
 
 # Functional budgets of the ports that the specification's limits leave to the implementation
 [[timing.port]]

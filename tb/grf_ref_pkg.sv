@@ -104,6 +104,7 @@ package grf_ref_pkg;
     longint     cycle;
     word_t      result;
     logic       reset_seen;
+    logic       reset_after_take;
     logic       posted_in_reset;
     logic       orphan;
     longint     orphan_until;
@@ -576,7 +577,10 @@ package grf_ref_pkg;
         bookkeeping_until = -1;
         spill_counting = 0;
       end
-      foreach (debug_queue[i]) debug_queue[i].reset_seen = 1'b1;
+      foreach (debug_queue[i]) begin
+        debug_queue[i].reset_seen = 1'b1;
+        if (debug_queue[i].attributed) debug_queue[i].reset_after_take = 1'b1;
+      end
       in_reset = 1;
       next_valid = '0;
       may_open = 0;
@@ -595,6 +599,7 @@ package grf_ref_pkg;
     // Cache link, checked against the backing-store layout
 
     function void link_request(bit write, bit [63:0] addr, bit [63:0] wdata);
+      bit [63:0] distance;
       longint offset;
       longint group;
       longint index;
@@ -603,11 +608,14 @@ package grf_ref_pkg;
       bit [63:0] collection;
 
       link_transfers++;
-      if (addr[2:0] != 3'b000 || longint'(addr) < base) begin
+
+      // addresses wrap at 2^64
+      distance = addr - 64'(base);
+      if (addr[2:0] != 3'b000 || distance[63:62] != 2'b00) begin
         fail($sformatf("link request to 0x%h, outside the backing store at 0x%h", addr, base));
         return;
       end
-      offset = (longint'(addr) - base) / 8;
+      offset = longint'(distance >> 3);
       group = offset / 64;
       index = offset % 64;
       count = ondie();
@@ -794,7 +802,9 @@ package grf_ref_pkg;
         DEBUG_BSP_WRITE: begin
           rse_write_until = cycle + 64;
           derive_until = cycle + 33;
-          bsp = longint'(access.data[31:0]);
+          // bits 63 to 32 of bsp are cleared
+          for (int b = 0; b < 4; b++) if (access.be[b]) bsp[8*b +: 8] = access.data[8*b +: 8];
+          bsp[63:32] = '0;
           mem_top = bsp;
           slots.delete();
           partial.delete();
@@ -806,12 +816,13 @@ package grf_ref_pkg;
         end
         DEBUG_BASE_LO_WRITE: begin
           rse_write_until = cycle + 64;
-          base = {base[63:32], access.data[31:0]};
+          for (int b = 0; b < 4; b++) if (access.be[b]) base[8*b +: 8] = access.data[8*b +: 8];
+          base[2:0] = 3'b000;
           foreach (slots[s]) if (slots[s].evicted) slots.delete(s);
         end
         DEBUG_BASE_HI_WRITE: begin
           rse_write_until = cycle + 64;
-          base = {access.data[31:0], base[31:0]};
+          for (int b = 0; b < 4; b++) if (access.be[b]) base[32 + 8*b +: 8] = access.data[8*b +: 8];
           foreach (slots[s]) if (slots[s].evicted) slots.delete(s);
         end
         default: ;
@@ -987,6 +998,16 @@ package grf_ref_pkg;
     logic [31:0] wdata;
   } ahb_transfer_t;
 
+  // Answer to a transfer of the debug slave
+  typedef struct packed {
+    ahb_transfer_t transfer;
+    logic          error;
+    logic [31:0]   rdata;
+    logic          core_side;
+    logic          taken;
+    longint        taken_cycle;
+  } ahb_answer_t;
+
   // Debug slave, seen at its AHB-Lite ports
   class grf_debug_model;
     grf_core_model core;
@@ -1014,6 +1035,9 @@ package grf_ref_pkg;
     longint    completed;
     longint    errors_seen;
     longint    core_accesses;
+    int        last_core_wait;
+    bit        keep_answers;
+    ahb_answer_t answers [$];
 
     function new(grf_core_model core_model);
       core = core_model;
@@ -1039,6 +1063,8 @@ package grf_ref_pkg;
       completed = 0;
       errors_seen = 0;
       core_accesses = 0;
+      last_core_wait = 0;
+      keep_answers = 0;
     endfunction
 
     function void fail(string msg);
@@ -1134,7 +1160,8 @@ package grf_ref_pkg;
           held_known = 1;
           nat_write_known = 0;
         end else begin
-          current_id = core.debug_post(kind, num, {32'b0, transfer.wdata}, 8'h0f, 8'h00, 1'b0, 1'b0);
+          current_id = core.debug_post(kind, num, {32'b0, transfer.wdata}, transfer.write ? {4'b0, be} : 8'h0f,
+                                       8'h00, 1'b0, 1'b0);
         end
       end
     endfunction
@@ -1144,6 +1171,7 @@ package grf_ref_pkg;
       logic [8:0] word_index;
       data_phase = 0;
       completed++;
+      access = '0;
       word_index = current.addr[10:2];
       if (hresp) errors_seen++;
       case (current_response)
@@ -1173,8 +1201,12 @@ package grf_ref_pkg;
         end
         RESP_CORE: begin
           void'(core.debug_complete(current_id, access));
+          last_core_wait = wait_cycles;
           if (hresp) begin
             if (!access.reset_seen) fail($sformatf("ERROR for a core-side access at 0x%h without a core reset", current.addr));
+            // only a core reset after the take can stop an access that the core side has taken
+            if (access.attributed && !access.reset_after_take)
+              fail($sformatf("core-side access at 0x%h taken in cycle %0d ended with ERROR", current.addr, access.cycle));
             if (access.kind == DEBUG_REG_READ) captured_valid = 0;
           end else begin
             if (wait_cycles < 4)
@@ -1199,6 +1231,9 @@ package grf_ref_pkg;
         end
         default: ;
       endcase
+      if (keep_answers)
+        answers.push_back('{transfer: current, error: hresp, rdata: hrdata, core_side: current_response == RESP_CORE,
+                            taken: access.attributed, taken_cycle: access.cycle});
     endfunction
 
     function void check_half(logic [31:0] seen, logic [31:0] want, logic [3:0] known, string name);

@@ -196,7 +196,10 @@ module grf_tb;
   bit        have_last = 0;
   realtime   rst_changed_at = 0;
   realtime   core_access_at = 0;
-  logic      rst_seen = 0;
+
+  // Time every edge of rst_n, since a pulse of one clk cycle can fall
+  // between two hclk samples
+  always @(posedge rst_n or negedge rst_n) rst_changed_at = $realtime;
 
   function automatic core_in_t sample_in();
     core_in_t v;
@@ -621,6 +624,11 @@ module grf_tb;
   bit        have_last_phase = 0;
   int        other_wait = 0;
 
+  // A directed test may hold the queue back, and keep the core thread quiet
+  // for a core-side access that follows a local one
+  bit        ahb_hold = 0;
+  bit        debug_quiet = 0;
+
   function automatic bit needs_core(ahb_transfer_t transfer);
     if (!transfer.sel || !transfer.trans[1] || transfer.size > 3'd2 || transfer.addr[31:11] != '0) return 0;
     if (!transfer.addr[10]) return transfer.write == transfer.addr[2];
@@ -672,10 +680,6 @@ module grf_tb;
       rdata_now = hrdata;
       last_hresetn = hresetn;
       // STATUS bit 0 settles through synchronisers after a reset edge or a core-side access
-      if (rst_n !== rst_seen) begin
-        rst_seen = rst_n;
-        rst_changed_at = $realtime;
-      end
       if (slave.data_phase && slave.current_response == RESP_CORE) core_access_at = $realtime;
       slave.core_reset_known = ($realtime - rst_changed_at) > 20.0 && ($realtime - core_access_at) > 20.0;
       slave.core_reset_level = !rst_n;
@@ -712,13 +716,14 @@ module grf_tb;
 
       // ask the core thread for a quiet stretch before a core-side access
       wanted = (ahb_queue.size() > 0 && needs_core(ahb_queue[0])) || (phase_queued && needs_core(phase)) ||
-             (slave.data_phase && slave.current_response == RESP_CORE);
+             (slave.data_phase && slave.current_response == RESP_CORE) || debug_quiet;
       if (wanted && !debug_wanted) debug_granted = 0;
       debug_wanted = wanted;
 
       // present the next address phase unless one waits for hready
       if (!phase_queued) begin
-        if (ahb_queue.size() > 0 && (!needs_core(ahb_queue[0]) || (debug_granted && !model.debug_orphan_write()))) begin
+        if (ahb_queue.size() > 0 && !ahb_hold &&
+            (!needs_core(ahb_queue[0]) || (debug_granted && !model.debug_orphan_write()))) begin
           phase = ahb_queue[0];
           phase_queued = 1;
         end else begin
@@ -1575,15 +1580,413 @@ module grf_tb;
     idle(8);
   endtask
 
+  // Spills and fills of four registers presented back to back, each from the
+  // cycle after the previous one is taken
+
+  localparam int STREAM_COMMANDS = 600;
+
+  // A waiting debug access holds off new commands, so it waits at most for
+  // one command of four registers and its bookkeeping, six clk cycles. With
+  // the read and the synchronisers each way that comes to about ten hclk
+  // cycles, and the limit allows more than twice as many.
+  localparam int STREAM_WAIT_LIMIT = 24;
+
+  bit stream_running = 0;
+
+  task automatic command_stream(int count);
+    stream_running = 1;
+    for (int i = 0; i < count; i++) begin
+      @(core_tick);
+      while (rse_cmd_valid) @(core_tick);
+      rse_cmd_valid = 1;
+      rse_cmd_op = 2'(i % 2);
+      rse_cmd_count = 7'd4;
+      rse_cmd_addr = rng.next();
+    end
+    while (rse_cmd_valid) @(core_tick);
+    stream_running = 0;
+  endtask
+
+  task automatic test_debug_rse_stream();
+    int     n;
+    longint sent;
+    longint taken;
+    init_registers();
+    wait_settled();
+    run_cmd(2, 0, rng.next(), knobs_default());
+    $display("grf_tb: debug reads while spills and fills of four run back to back");
+    command_with_debug = 1;
+    fork
+      command_stream(STREAM_COMMANDS);
+      begin
+        for (int i = 0; i < 6; i++) begin
+          repeat (rng.range(20, 80)) @(hclk_tick);
+          if (!stream_running) begin
+            model.fail($sformatf("the command stream ended before debug read %0d of 6", i + 1));
+            break;
+          end
+          n = rng.below(128);
+          sent = model.cycle;
+          taken = commands_accepted;
+          ahb_push(0, 2, 32'(8 * n), '0);
+          ahb_drain();
+          $display("grf_tb: REG_LO read of r%0d sent in cycle %0d waited %0d hclk cycles, %0d commands taken meanwhile",
+                   n, sent, slave.last_core_wait, commands_accepted - taken);
+          if (slave.last_core_wait > STREAM_WAIT_LIMIT)
+            model.fail($sformatf("REG_LO read of r%0d waited %0d hclk cycles behind back-to-back RSE commands, limit %0d",
+                                 n, slave.last_core_wait, STREAM_WAIT_LIMIT));
+          ahb_push(0, 2, 32'(8 * n + 4), '0);
+          ahb_push(0, 2, NAT_ADDR, '0);
+          ahb_drain();
+        end
+      end
+    join
+    $display("grf_tb: %0d commands taken", commands_accepted);
+    command_with_debug = 0;
+    idle(8);
+  endtask
+
+  // Backing store past slot 2^32
+
+  // Write the stacked registers with new data and NaT
+  task automatic stack_scramble();
+    for (int c = 0; c < 12; c++) begin
+      stage_clear();
+      for (int j = 0; j < 8; j++) stage_result(j, 32 + 8 * c + j, rng.next(), 8'hff, rng.chance(50), 1'b1);
+      issue();
+    end
+  endtask
+
+  task automatic stack_read();
+    for (int r = 32; r < 128; r += 12) begin
+      stage_clear();
+      for (int i = 0; i < 12; i++) stage_read(i, r + i);
+      issue();
+    end
+  endtask
+
+  task automatic test_rse_bsp_high();
+    knobs_t    knobs;
+    longint    start;
+    bit [63:0] base;
+    init_registers();
+    knobs = knobs_default();
+    knobs.lo = 32;
+    knobs.hi = 127;
+    knobs.read_pct = 40;
+    knobs.result_pct = 0;
+    wait_settled();
+    base = rng.next();
+    run_cmd(2, 0, base, knobs);
+
+    // write bsp with a wrong second byte, then mend that byte alone
+    start = 64'h1_0000_0000 - 40 - rng.below(60);
+    $display("grf_tb: base 0x%h, RSE_BSP written with %0d, %0d below 2^32", model.base, start, 64'h1_0000_0000 - start);
+    ahb_push(1, 2, BSP_ADDR, 32'(start) ^ 32'h0000_a500);
+    ahb_push(1, 0, BSP_ADDR + 1, {16'(rng.next()), 8'(start >> 8), 8'(rng.next())});
+    ahb_push(0, 2, BSP_ADDR, '0);
+    ahb_drain();
+    wait_settled();
+
+    $display("grf_tb: spilling past slot 2^32");
+    for (int i = 0; i < 24; i++) begin
+      stack_scramble();
+      run_cmd(0, FRAME, '0, knobs);
+      if (i % 8 == 7) $display("grf_tb: %0d spills, bsp 0x%h, %0d slots on die", i + 1, model.bsp, model.ondie());
+    end
+    wait_settled();
+    $display("grf_tb: bsp 0x%h, slots below 0x%h in memory", model.bsp, model.mem_top);
+    if (model.mem_top <= 64'h1_0000_0000) model.fail("no slot above 2^32 was moved to memory");
+    ahb_push(0, 2, BSP_ADDR, '0);
+    ahb_push(0, 2, ONDIE_ADDR, '0);
+    ahb_drain();
+
+    // scramble every stacked register before a fill and read it after
+    $display("grf_tb: filling back to below the written bsp");
+    for (int i = 0; i < 25; i++) begin
+      stack_scramble();
+      run_cmd(1, FRAME, '0, knobs);
+      stack_read();
+      if (i % 8 == 7) $display("grf_tb: %0d fills, bsp 0x%h, %0d slots on die", i + 1, model.bsp, model.ondie());
+    end
+    if (model.bsp != start - FRAME) model.fail($sformatf("bsp is %0d after the fills, expected %0d", model.bsp, start - FRAME));
+    ahb_push(0, 2, BSP_ADDR, '0);
+    ahb_drain();
+    idle(8);
+  endtask
+
+  // Debug accesses around a short core reset
+
+  typedef enum {TRIAL_WRITE, TRIAL_BSP, TRIAL_READ} trial_e;
+
+  int answers_okay [3];
+  int answers_error [3];
+
+  task automatic set_register(int n);
+    stage_clear();
+    stage_result(0, n, rng.next(), 8'hff, rng.chance(50), 1'b1);
+    issue();
+    idle(5);
+  endtask
+
+  task automatic wait_open();
+    for (int i = 0; i < 40; i++) begin
+      slave.answers.delete();
+      ahb_push(0, 2, STATUS_ADDR, '0);
+      ahb_drain();
+      if (slave.answers.size() == 1 && !slave.answers[0].rdata[0]) return;
+      repeat (4) @(hclk_tick);
+    end
+    model.fail("the core side is still closed 40 STATUS reads after a core reset");
+  endtask
+
+  // Read register n, its high half and NaT through the slave
+  task automatic debug_register(int n, output word_t value);
+    slave.answers.delete();
+    ahb_read_reg(n);
+    ahb_drain();
+    value = '0;
+    if (slave.answers.size() != 3 || slave.answers[0].error) begin
+      model.fail($sformatf("read back of r%0d after a core reset did not end OKAY", n));
+      return;
+    end
+    value.data = {slave.answers[1].rdata, slave.answers[0].rdata};
+    value.nat = slave.answers[2].rdata[0];
+  endtask
+
+  // Release the held queue lead cycles after rst_n falls, or before it when
+  // lead is negative, with rst_n low for length cycles
+  task automatic release_around_reset(int lead, int length);
+    int fall;
+    fall = (lead < 0) ? -lead : 0;
+    repeat (2 + rng.below(4)) @(hclk_tick);
+    for (int t = 0; t <= fall + length || ahb_hold; t++) begin
+      @(core_tick);
+      if (t == fall + lead) ahb_hold = 0;
+      if (t == fall) rst_n = 0;
+      if (t == fall + length) rst_n = 1;
+    end
+  endtask
+
+  // Pulse rst_n so that it is sampled low at the edge delay cycles after the
+  // first stall cycle of the next debug access
+  task automatic reset_after_take(int delay, string name);
+    longint taken;
+    int     t;
+    taken = model.debug_taken;
+    for (t = 0; t < 300 && model.debug_taken == taken; t++) @(core_tick);
+    if (t == 300) model.fail($sformatf("%s not taken within 300 cycles", name));
+    repeat (delay) @(core_tick);
+    rst_n = 0;
+    @(core_tick);
+    rst_n = 1;
+  endtask
+
+  function automatic string value_text(word_t value);
+    return $sformatf("0x%h NaT %0b", value.data, value.nat);
+  endfunction
+
+  // One access of the given kind with a core reset around it. With
+  // take_delay at 0 or more, rst_n is pulsed that many cycles after the
+  // access is taken instead.
+  task automatic reset_trial(trial_e kind, int lead, int length, bit status_first, int take_delay = -1);
+    int          n;
+    int          m;
+    word_t       prior;
+    word_t       found;
+    word_t       written;
+    word_t       captured;
+    logic [63:0] data;
+    bit          nat;
+    logic [31:0] bsp_value;
+    string       name;
+    ahb_answer_t status;
+    ahb_answer_t answer;
+
+    // set the register and what the access needs
+    n = rng.below(128);
+    set_register(n);
+    prior = model.regs[n];
+    data = rng.next();
+    nat = rng.chance(50);
+    bsp_value = 32'(rng.range(100, 4000));
+    case (kind)
+      TRIAL_WRITE: begin
+        name = $sformatf("REG_HI write of r%0d", n);
+        ahb_push(1, 2, NAT_ADDR, {31'(rng.next()), nat});
+        ahb_push(1, 2, 32'(8 * n), data[31:0]);
+      end
+      TRIAL_BSP: name = $sformatf("RSE_BSP write of %0d", bsp_value);
+      default: begin
+        name = $sformatf("REG_LO read of r%0d", n);
+        m = (n + 1 + rng.below(127)) % 128;
+        set_register(m);
+        captured = model.regs[m];
+        ahb_push(0, 2, 32'(8 * m), '0);
+      end
+    endcase
+    ahb_drain();
+
+    // queue the access, at times behind a STATUS read whose data phase is its address phase
+    slave.answers.delete();
+    debug_quiet = 1;
+    ahb_hold = 1;
+    if (status_first) ahb_push(0, 2, STATUS_ADDR, '0);
+    case (kind)
+      TRIAL_WRITE: ahb_push(1, 2, 32'(8 * n + 4), data[63:32]);
+      TRIAL_BSP:   ahb_push(1, 2, BSP_ADDR, bsp_value);
+      default:     ahb_push(0, 2, 32'(8 * n), '0);
+    endcase
+    if (take_delay >= 0) begin
+      ahb_hold = 0;
+      fork
+        reset_after_take(take_delay, name);
+        ahb_drain();
+      join
+    end else begin
+      release_around_reset(lead, length);
+      ahb_drain();
+    end
+    debug_quiet = 0;
+    if (slave.answers.size() != (status_first ? 2 : 1)) begin
+      model.fail($sformatf("%s: %0d answers", name, slave.answers.size()));
+      return;
+    end
+    answer = slave.answers[slave.answers.size() - 1];
+    if (answer.error) answers_error[kind]++;
+    else answers_okay[kind]++;
+    if (status_first) begin
+      status = slave.answers[0];
+      if (status.rdata[0] && (!answer.error || answer.taken))
+        model.fail($sformatf("%s started with STATUS bit 0 at 1 and %s", name,
+                             answer.error ? "reached the core side" : "ended OKAY"));
+    end
+
+    // An access that ends with ERROR has had no effect, and one that ends
+    // with OKAY has.
+    wait_open();
+    case (kind)
+      TRIAL_WRITE: begin
+        written.data = data;
+        written.nat = nat;
+        debug_register(n, found);
+        if (answer.error && (found.data != prior.data || found.nat != prior.nat))
+          model.fail($sformatf("%s ended with ERROR, r%0d reads %s, before it %s, written %s", name, n,
+                               value_text(found), value_text(prior), value_text(written)));
+        if (!answer.error && (found.data != written.data || found.nat != written.nat))
+          model.fail($sformatf("%s ended OKAY, r%0d reads %s, written %s", name, n, value_text(found),
+                               value_text(written)));
+      end
+      TRIAL_BSP: begin
+        // the reset clears bsp, so a write done before it leaves zero too
+        slave.answers.delete();
+        ahb_push(0, 2, BSP_ADDR, '0);
+        ahb_drain();
+        if (slave.answers.size() != 1 || slave.answers[0].error)
+          model.fail("RSE_BSP read after a core reset did not end OKAY");
+        else if (answer.error && slave.answers[0].rdata != 0)
+          model.fail($sformatf("%s ended with ERROR, RSE_BSP reads %0d after the reset", name, slave.answers[0].rdata));
+        else if (!answer.error && slave.answers[0].rdata != 0 && slave.answers[0].rdata != bsp_value)
+          model.fail($sformatf("%s ended OKAY, RSE_BSP reads %0d", name, slave.answers[0].rdata));
+      end
+      default: begin
+        if (!answer.error && answer.rdata != prior.data[31:0])
+          model.fail($sformatf("%s ended OKAY with 0x%h, r%0d holds %s", name, answer.rdata, n, value_text(prior)));
+        if (answer.error) prior = captured;
+        slave.answers.delete();
+        ahb_push(0, 2, 32'(8 * n + 4), '0);
+        ahb_push(0, 2, NAT_ADDR, '0);
+        ahb_drain();
+        if (slave.answers.size() != 2 || slave.answers[0].rdata != prior.data[63:32] ||
+            slave.answers[1].rdata[0] != prior.nat)
+          model.fail($sformatf("%s ended %s, then REG_HI and NAT read 0x%h and %0b, expected %s", name,
+                               answer.error ? "with ERROR" : "OKAY", slave.answers[0].rdata,
+                               slave.answers[1].rdata[0], value_text(prior)));
+      end
+    endcase
+  endtask
+
+  task automatic report_answers(string phase);
+    $display("grf_tb: %s: register writes %0d OKAY %0d ERROR, RSE_BSP writes %0d OKAY %0d ERROR, reads %0d OKAY %0d ERROR",
+             phase, answers_okay[TRIAL_WRITE], answers_error[TRIAL_WRITE], answers_okay[TRIAL_BSP],
+             answers_error[TRIAL_BSP], answers_okay[TRIAL_READ], answers_error[TRIAL_READ]);
+    foreach (answers_okay[i]) begin
+      answers_okay[i] = 0;
+      answers_error[i] = 0;
+    end
+  endtask
+
+  task automatic test_debug_reset_answer();
+    trial_e kind;
+    init_registers();
+    slave.keep_answers = 1;
+
+    // rst_n low for 1 to 8 cycles, falling from 3 cycles before to 2 after the queue is released
+    $display("grf_tb: accesses that start around a short core reset");
+    for (int i = 0; i < 64; i++) begin
+      kind = (i % 16 < 10) ? TRIAL_WRITE : (i % 16 < 13) ? TRIAL_BSP : TRIAL_READ;
+      reset_trial(kind, rng.range(-2, 3), rng.range(1, 8), rng.chance(30));
+    end
+    report_answers("short resets");
+
+    $display("grf_tb: accesses that start while the core side is closed");
+    for (int i = 0; i < 6; i++) reset_trial(trial_e'(i % 3), 16, 30, 1'b1);
+    foreach (answers_okay[i])
+      if (answers_okay[i] != 0) model.fail("an access that started with the core side closed ended OKAY");
+    report_answers("closed");
+
+    // rst_n sampled low once, at the edge of the register write or just after
+    $display("grf_tb: register writes with rst_n low at the edge of the write");
+    for (int i = 0; i < 60; i++) reset_trial(TRIAL_WRITE, 0, 1, 1'b0, rng.chance(70) ? 0 : rng.range(1, 2));
+    report_answers("reset at the write");
+    slave.keep_answers = 0;
+    idle(8);
+  endtask
+
   // Sequence of the run
 
-  initial begin : run
-    wait (model != null);
-    case (test_name)
-      "workload":     max_cycles = 3000;
-      "rse_link":     max_cycles = 12000;
-      default:        max_cycles = 8000;
+  function automatic longint cycle_budget(string name);
+    case (name)
+      "workload":           return 3000;
+      "rse_link":           return 12000;
+      "rse_bsp_high":       return 16000;
+      "debug_reset_answer": return 20000;
+      default:              return 8000;
     endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "bypass":             test_bypass();
+      "nullify":            test_nullify();
+      "router":             test_router();
+      "rse":                test_rse();
+      "rse_link":           test_rse_link();
+      "debug":              test_debug();
+      "core_reset":         test_core_reset();
+      "fabric_reset":       test_fabric_reset();
+      "workload":           test_workload();
+      "random":             test_random();
+      "debug_rse_stream":   test_debug_rse_stream();
+      "rse_bsp_high":       test_rse_bsp_high();
+      "debug_reset_answer": test_debug_reset_answer();
+      default:              model.fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which run in turn
+  initial begin : run
+    string names [$];
+    int    from;
+    wait (model != null);
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    max_cycles = 0;
+    foreach (names[i]) max_cycles += cycle_budget(names[i]);
 
     // release both resets on their own clocks
     repeat (4) @(core_tick);
@@ -1598,20 +2001,11 @@ module grf_tb;
       end
     join
 
-    case (test_name)
-      "bypass":       test_bypass();
-      "nullify":      test_nullify();
-      "router":       test_router();
-      "rse":          test_rse();
-      "rse_link":     test_rse_link();
-      "debug":        test_debug();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "workload":     test_workload();
-      "random":       test_random();
-      default:        model.fail({"unknown test ", test_name});
-    endcase
-    ahb_drain();
+    foreach (names[i]) begin
+      if (names.size() > 1) $display("grf_tb: test %s", names[i]);
+      run_test(names[i]);
+      ahb_drain();
+    end
     finish_run("");
   end
 
