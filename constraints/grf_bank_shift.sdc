@@ -8,7 +8,8 @@ source [file dirname [info script]]/grf_bank_clocks.sdc
 # drives the test enable of every clock gate, and OpenSTA passes no clock
 # through a gate whose test enable is held at 1, which would leave the
 # registers behind the gates unclocked and their shift paths untimed. With the
-# port free the gates pass the clock. A netlist without scan flops
+# port free the gates pass the clock, and the scan enable is timed into
+# their test pins against its port budget. A netlist without scan flops
 # (synthesis) holds nothing.
 set scan_enables {}
 foreach scan_flop [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] {
@@ -19,9 +20,3 @@ if {[llength $scan_enables]} {
 }
 
 source [file dirname [info script]]/grf_bank_io.sdc
-
-# The scan enable stays high for the whole mode and changes only with the
-# clocks stopped, so its paths into the clock gates' test pins carry no
-# transition here and are not timed. The gates' test pins are then the only
-# untimed pins of the mode, which make shift-clocks checks.
-set_false_path -from [get_ports scan_en]

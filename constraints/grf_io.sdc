@@ -38,10 +38,10 @@ set fabric_outputs [get_ports {hrdata* hreadyout hresp scan_out[8]}]
 
 if {$grf_mode eq "shift"} {
     # Shift: 40% of the period on every port
+    # Scan enable reaches only the banks' pins once the scan flops' SE pins
+    # are held, so it is timed from clk alone.
     set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [concat $core_inputs $predicates [get_ports scan_en]]
     set_input_delay {*}$core -min 0 [concat $core_inputs $predicates [get_ports scan_en]]
-    set_input_delay {*}$fabric -max [expr {0.40 * $hclk_period}] -add_delay [get_ports scan_en]
-    set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
     set_output_delay {*}$core -max [expr {0.40 * $clk_period}] [concat $core_outputs $cache_outputs]
     set_output_delay {*}$core -min 0 [concat $core_outputs $cache_outputs]
     set_input_delay {*}$fabric -max [expr {0.40 * $hclk_period}] $fabric_inputs

@@ -8,17 +8,13 @@ source [file dirname [info script]]/grf_clocks.sdc
 # drives the test enable of every clock gate, and OpenSTA passes no clock
 # through a gate whose test enable is held at 1, which would leave the
 # registers behind the gates unclocked and their shift paths untimed. With the
-# port free the gates pass the clock. A netlist without scan flops
-# (synthesis) holds nothing.
+# port free the gates pass the clock, and the scan enable is timed into the
+# banks' scan_en pins, whose views carry its arcs into their gates and flops,
+# against its port budget. A netlist without scan flops (synthesis) holds
+# nothing.
 set scan_enables {}
 foreach scan_flop [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] {
     lappend scan_enables [get_pins [get_full_name $scan_flop]/SE]
-}
-
-# The banks' views time their gated clocks with the scan enable free, so it
-# is held at the banks' pins as at a scan flop.
-foreach bank_pin [get_pins -quiet u_bank*/scan_en] {
-    lappend scan_enables $bank_pin
 }
 if {[llength $scan_enables]} {
     set_case_analysis 1 $scan_enables
@@ -26,9 +22,3 @@ if {[llength $scan_enables]} {
 
 source [file dirname [info script]]/grf_io.sdc
 source [file dirname [info script]]/grf_crossings.sdc
-
-# The scan enable stays high for the whole mode and changes only with the
-# clocks stopped, so its paths into the clock gates' test pins carry no
-# transition here and are not timed. The gates' test pins are then the only
-# untimed pins of the mode, which make shift-clocks checks.
-set_false_path -from [get_ports scan_en]

@@ -332,7 +332,7 @@ link's inputs and ``rst_n``, which its targets do not name, the
 specification's limits take the 500 ps of the other data inputs, and
 ``rse_cmd_ready`` takes the 555 ps of ``stall``. In the ``shift`` mode every
 port gets 40% of the 10 ns period (4,000 ps) each way, counted from its own
-clock, and ``scan_en`` is timed from both clocks.
+clock, and ``scan_en`` from ``clk``.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every port
 as loaded with 10 fF (the specification's limits). Keep your drivers at
@@ -643,12 +643,11 @@ names any inverter on the path.
 
 Shift both clocks at 100 MHz with ``scan_en`` high. The ``shift``
 constraints run both clocks at 10 ns, with every port timed as given under
-Ports of the top. They hold scan enable high at the scan flops' SE pins
-and at the banks' ``scan_en`` pins, not at the port, because OpenSTA
-passes no clock through a clock gate whose test enable is held high. The
-paths from ``scan_en`` to the clock gates' test pins are false paths in
-this mode, so those test pins are its only untimed pins (``make
-shift-clocks``). Capture cycles
+Ports of the top. They hold scan enable high at the scan flops' SE pins,
+not at the port, because OpenSTA passes no clock through a clock gate
+whose test enable is held high. ``scan_en`` itself is timed from ``clk``
+into the banks' pins and their clock gates' test pins, and ``make
+shift-clocks`` shows that no pin of the mode is left untimed. Capture cycles
 with ``scan_en`` low fall under the ``func`` constraints. Change ``scan_en``
 only with the clocks stopped, because the ``func`` constraints hold it low
 and no mode times a change of it at the core clock (runs record r17).

@@ -422,26 +422,6 @@ proc run {} {
   set checks [string trim [read $stream]]
   close $stream
 
-  # The shift constraints leave the clock gates' test pins untimed, so they
-  # are the only unconstrained endpoints that may stand in that mode
-  if {$mode eq "shift" && [regexp {^Warning: There are (\d+) unconstrained endpoints\.\n(.*)$} $checks -> count names]} {
-    set gate_pins {}
-    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-      dict set gate_pins [get_full_name $cell]/SE 1
-    }
-    set others {}
-    foreach name [split $names \n] {
-      if {![dict exists $gate_pins [string trim $name]]} {
-        lappend others [string trim $name]
-      }
-    }
-    if {[llength [split $names \n]] != $count} {
-      fail "check_setup lists [llength [split $names \n]] of $count unconstrained endpoints"
-    } elseif {![llength $others]} {
-      puts "flat: check_setup finds only the $count clock-gate test pins left untimed in shift"
-      set checks ""
-    }
-  }
   if {$checks ne ""} {
     set unconstrained 0
     regexp {(\d+) unconstrained endpoints?} $checks -> unconstrained

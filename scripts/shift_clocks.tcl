@@ -114,4 +114,4 @@ if {$failures} {
   puts "shift_clocks: FAIL, $failures pins unclocked or untimed in shift beyond the clock gates' test pins"
   exit 1
 }
-puts "shift_clocks: PASS, only clock-gate test pins are untimed in shift"
+puts "shift_clocks: PASS, no pin untimed in shift other than clock-gate test pins"
