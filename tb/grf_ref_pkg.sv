@@ -97,7 +97,6 @@ package grf_ref_pkg;
     logic [6:0] num;
     logic [63:0] data;
     logic [7:0] be;
-    logic [7:0] be_unsure;
     logic       nat;
     logic       nat_known;
     logic       attributed;
@@ -733,7 +732,7 @@ package grf_ref_pkg;
     // Debug accesses
 
     function int debug_post(debug_kind_e kind, logic [6:0] num, logic [63:0] data, logic [7:0] be,
-                          logic [7:0] be_unsure, logic nat, logic nat_known);
+                            logic nat, logic nat_known);
       debug_request_t access;
       access = '0;
       access.id = debug_next_id++;
@@ -741,7 +740,6 @@ package grf_ref_pkg;
       access.num = num;
       access.data = data;
       access.be = be;
-      access.be_unsure = be_unsure;
       access.nat = nat;
       access.nat_known = nat_known;
       // The core side stays closed until it has seen the request low after a
@@ -791,13 +789,12 @@ package grf_ref_pkg;
         DEBUG_REG_READ:  access.result = regs[access.num];
         DEBUG_REG_WRITE: begin
           if (access.orphan) begin
-            forget(access.num, access.be | access.be_unsure);
+            forget(access.num, access.be);
           end else begin
             apply_write(access.num, access.data, access.be, access.nat, access.nat_known);
-            if (access.be_unsure != '0) forget(access.num, access.be_unsure);
             if (!access.nat_known) regs[access.num].nat_known = 1'b0;
           end
-          history.push_back('{issue: issue_count, num: access.num, be: access.be | access.be_unsure});
+          history.push_back('{issue: issue_count, num: access.num, be: access.be});
         end
         DEBUG_BSP_WRITE: begin
           rse_write_until = cycle + 64;
@@ -1015,7 +1012,6 @@ package grf_ref_pkg;
     bit        started;
     bit        in_reset;
     bit        held_valid;
-    bit        held_known;
     logic [6:0]  held_num;
     logic [31:0] held_data;
     logic [3:0]  held_be;
@@ -1044,7 +1040,6 @@ package grf_ref_pkg;
       started = 0;
       in_reset = 1;
       held_valid = 0;
-      held_known = 1;
       held_num = '0;
       held_data = '0;
       held_be = '0;
@@ -1077,7 +1072,6 @@ package grf_ref_pkg;
       in_reset = 1;
       data_phase = 0;
       held_valid = 0;
-      held_known = 1;
       captured_valid = 0;
       nat_write_known = 0;
     endfunction
@@ -1151,17 +1145,13 @@ package grf_ref_pkg;
         core_accesses++;
         if (kind == DEBUG_REG_WRITE) begin
           logic [7:0] be_low;
-          logic [7:0] be_unsure;
           be_low = (held_valid && held_num == num) ? {4'b0, held_be} : 8'h00;
-          be_unsure = held_known ? 8'h00 : 8'h0f;
-          current_id = core.debug_post(kind, num, {transfer.wdata, held_data}, {be, 4'b0} | be_low, be_unsure,
-                                 nat_write, nat_write_known);
-          held_valid = 0;
-          held_known = 1;
+          current_id = core.debug_post(kind, num, {transfer.wdata, held_data}, {be, 4'b0} | be_low,
+                                       nat_write, nat_write_known);
           nat_write_known = 0;
         end else begin
           current_id = core.debug_post(kind, num, {32'b0, transfer.wdata}, transfer.write ? {4'b0, be} : 8'h0f,
-                                       8'h00, 1'b0, 1'b0);
+                                       1'b0, 1'b0);
         end
       end
     endfunction
@@ -1179,7 +1169,6 @@ package grf_ref_pkg;
           if (current.write) begin
             if (!current.addr[10]) begin
               held_valid = 1;
-              held_known = 1;
               held_num = current.addr[9:3];
               held_data = current.wdata;
               held_be = byte_enables(current.size, current.addr[1:0]);
@@ -1193,7 +1182,7 @@ package grf_ref_pkg;
             if (captured_valid && captured.nat_known && hrdata[0] != captured.nat)
               fail($sformatf("NAT read %0b, the captured NaT is %0b", hrdata[0], captured.nat));
           end else begin
-            if (held_known && hrdata[1] != held_valid)
+            if (hrdata[1] != held_valid)
               fail($sformatf("STATUS bit 1 is %0b, expected %0b", hrdata[1], held_valid));
             if (core_reset_known && hrdata[0] != core_reset_level)
               fail($sformatf("STATUS bit 0 is %0b, expected %0b", hrdata[0], core_reset_level));
@@ -1227,7 +1216,8 @@ package grf_ref_pkg;
             if (access.posted_in_reset && core.in_reset)
               fail($sformatf("core-side access at 0x%h ended OKAY with the core in reset", current.addr));
           end
-          if (hresp && access.kind == DEBUG_REG_WRITE) held_known = 0;
+          // only a register write that is carried out uses up the held low half
+          if (!hresp && current.write && !current.addr[10]) held_valid = 0;
         end
         default: ;
       endcase

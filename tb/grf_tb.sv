@@ -1668,6 +1668,7 @@ module grf_tb;
   task automatic test_rse_bsp_high();
     knobs_t    knobs;
     longint    start;
+    int        low;
     bit [63:0] base;
     init_registers();
     knobs = knobs_default();
@@ -1711,6 +1712,36 @@ module grf_tb;
     end
     if (model.bsp != start - FRAME) model.fail($sformatf("bsp is %0d after the fills, expected %0d", model.bsp, start - FRAME));
     ahb_push(0, 2, BSP_ADDR, '0);
+    ahb_drain();
+
+    // Write bsp below 128 while it is above 2^32. The write clears bits 63
+    // to 32, so the refills stop at slot 0 and a fill moves only the
+    // written number of slots.
+    for (int i = 0; i < 3; i++) begin
+      stack_scramble();
+      run_cmd(0, FRAME, '0, knobs);
+    end
+    wait_settled();
+    low = rng.range(20, 90);
+    $display("grf_tb: RSE_BSP written with %0d at bsp 0x%h", low, model.bsp);
+    if (model.bsp < 64'h1_0000_0000) model.fail($sformatf("bsp 0x%h is below 2^32 before the write", model.bsp));
+    ahb_push(1, 2, BSP_ADDR, low);
+    ahb_push(0, 2, BSP_ADDR, '0);
+    ahb_drain();
+    wait_settled();
+    ahb_push(0, 2, ONDIE_ADDR, '0);
+    ahb_drain();
+    stack_scramble();
+    run_cmd(1, FRAME, '0, knobs);
+    stack_read();
+    if (model.bsp != 0) model.fail($sformatf("bsp is %0d after a fill of %0d from the written %0d", model.bsp, FRAME, low));
+    run_cmd(1, FRAME, '0, knobs);
+    stack_scramble();
+    run_cmd(0, 40, '0, knobs);
+    run_cmd(1, 40, '0, knobs);
+    stack_read();
+    ahb_push(0, 2, BSP_ADDR, '0);
+    ahb_push(0, 2, ONDIE_ADDR, '0);
     ahb_drain();
     idle(8);
   endtask
@@ -1782,21 +1813,74 @@ module grf_tb;
     rst_n = 1;
   endtask
 
+  // Pulse rst_n low for length cycles, gap cycles from now
+  task automatic reset_after(int gap, int length);
+    repeat (gap) @(core_tick);
+    rst_n = 0;
+    repeat (length) @(core_tick);
+    rst_n = 1;
+  endtask
+
   function automatic string value_text(word_t value);
     return $sformatf("0x%h NaT %0b", value.data, value.nat);
   endfunction
 
+  // Present count results for one bank in every issue cycle, none of them
+  // for register n, so that the router holds some behind a debug write
+  bit held_on = 0;
+
+  task automatic present_held(int n, int bank, int count);
+    int first;
+    int r;
+    while (held_on) begin
+      stage_clear();
+      first = rng.below(9 - count);
+      for (int j = first; j < first + count; j++) begin
+        r = 4 * rng.below(32) + bank;
+        if (r == n) r = (r + 4) % 128;
+        stage_result(j, r, rng.next(), pick_be(knobs_default()), rng.chance(30), 1'b1);
+      end
+      issue();
+    end
+  endtask
+
+  task automatic expect_held(bit held, string what);
+    slave.answers.delete();
+    ahb_push(0, 2, STATUS_ADDR, '0);
+    ahb_drain();
+    if (slave.answers.size() != 1)
+      model.fail($sformatf("%s: STATUS read gave %0d answers", what, slave.answers.size()));
+    else if (slave.answers[0].rdata[1] != held)
+      model.fail($sformatf("%s: STATUS bit 1 reads %0b, expected %0b", what, slave.answers[0].rdata[1], held));
+  endtask
+
+  // Outcomes of register writes behind results. Those that end OKAY are
+  // counted by the edge at which rst_n is first sampled low, from the edge
+  // before the register write to 3 edges after it.
+  longint reset_fall_cycle = 0;
+  int     held_okay [5] = '{0, 0, 0, 0, 0};
+  int     held_okay_early = 0;
+  int     held_error = 0;
+
+  always @(negedge rst_n) if (model != null) reset_fall_cycle = model.cycle;
+
   // One access of the given kind with a core reset around it. With
   // take_delay at 0 or more, rst_n is pulsed that many cycles after the
-  // access is taken instead.
-  task automatic reset_trial(trial_e kind, int lead, int length, bit status_first, int take_delay = -1);
+  // access is taken instead, and with gap at 0 or more, that many cycles
+  // after the access is released. With held above 0, every issue cycle
+  // brings that many results for one bank until the access ends.
+  task automatic reset_trial(trial_e kind, int lead, int length, bit status_first, int take_delay = -1,
+                             int held = 0, int gap = -1);
     int          n;
     int          m;
+    int          bank;
+    int          edge_offset;
     word_t       prior;
     word_t       found;
     word_t       written;
     word_t       captured;
     logic [63:0] data;
+    logic [31:0] high;
     bit          nat;
     logic [31:0] bsp_value;
     string       name;
@@ -1837,16 +1921,25 @@ module grf_tb;
       TRIAL_BSP:   ahb_push(1, 2, BSP_ADDR, bsp_value);
       default:     ahb_push(0, 2, 32'(8 * n), '0);
     endcase
-    if (take_delay >= 0) begin
-      ahb_hold = 0;
-      fork
-        reset_after_take(take_delay, name);
-        ahb_drain();
-      join
-    end else begin
-      release_around_reset(lead, length);
-      ahb_drain();
-    end
+    bank = rng.chance(70) ? n % 4 : rng.below(4);
+    held_on = held > 0;
+    fork
+      begin
+        if (take_delay >= 0 || gap >= 0) begin
+          ahb_hold = 0;
+          fork
+            if (take_delay >= 0) reset_after_take(take_delay, name);
+            else reset_after(gap, length);
+            ahb_drain();
+          join
+        end else begin
+          release_around_reset(lead, length);
+          ahb_drain();
+        end
+        held_on = 0;
+      end
+      if (held > 0) present_held(n, bank, held);
+    join
     debug_quiet = 0;
     if (slave.answers.size() != (status_first ? 2 : 1)) begin
       model.fail($sformatf("%s: %0d answers", name, slave.answers.size()));
@@ -1855,6 +1948,15 @@ module grf_tb;
     answer = slave.answers[slave.answers.size() - 1];
     if (answer.error) answers_error[kind]++;
     else answers_okay[kind]++;
+
+    // The router writes held results for one bank in ceil(held / 2) cycles
+    // after the take, and the register write follows them.
+    if (held > 0) begin
+      edge_offset = int'(reset_fall_cycle - answer.taken_cycle) - (held + 1) / 2 - 1;
+      if (answer.error) held_error++;
+      else if (reset_fall_cycle < answer.taken_cycle) held_okay_early++;
+      else held_okay[(edge_offset > 3) ? 4 : edge_offset + 1]++;
+    end
     if (status_first) begin
       status = slave.answers[0];
       if (status.rdata[0] && (!answer.error || answer.taken))
@@ -1876,6 +1978,22 @@ module grf_tb;
         if (!answer.error && (found.data != written.data || found.nat != written.nat))
           model.fail($sformatf("%s ended OKAY, r%0d reads %s, written %s", name, n, value_text(found),
                                value_text(written)));
+
+        // Only a write that is carried out uses up the held low half, so a
+        // second REG_HI write leaves the written low half either way.
+        expect_held(answer.error, $sformatf("%s ended %s", name, answer.error ? "with ERROR" : "OKAY"));
+        high = 32'(rng.next());
+        slave.answers.delete();
+        ahb_push(1, 2, 32'(8 * n + 4), high);
+        ahb_drain();
+        if (slave.answers.size() != 1 || slave.answers[0].error)
+          model.fail($sformatf("second REG_HI write of r%0d after the core reset did not end OKAY", n));
+        written.data = {high, data[31:0]};
+        debug_register(n, found);
+        if (found.data != written.data || found.nat != written.nat)
+          model.fail($sformatf("%s ended %s, then a second REG_HI write left r%0d at %s, expected %s", name,
+                               answer.error ? "with ERROR" : "OKAY", n, value_text(found), value_text(written)));
+        expect_held(0, $sformatf("second REG_HI write of r%0d", n));
       end
       TRIAL_BSP: begin
         // the reset clears bsp, so a write done before it leaves zero too
@@ -1939,6 +2057,25 @@ module grf_tb;
     $display("grf_tb: register writes with rst_n low at the edge of the write");
     for (int i = 0; i < 60; i++) reset_trial(TRIAL_WRITE, 0, 1, 1'b0, rng.chance(70) ? 0 : rng.range(1, 2));
     report_answers("reset at the write");
+
+    // Results accepted with the write keep it in its write phase until the
+    // router has written them. rst_n is first sampled low from the edge
+    // before the register write to two edges after it, then after a delay
+    // that walks it from before the take to past the write.
+    $display("grf_tb: register writes behind results, rst_n low around the write");
+    conflicts_with_debug = 1;
+    for (int i = 0; i < 32; i++) reset_trial(TRIAL_WRITE, 0, 1, 1'b0, i % 4, 1 + (i / 4) % 8);
+    for (int i = 0; i < 40; i++) reset_trial(TRIAL_WRITE, 0, 1 + i % 2, 1'b0, -1, rng.range(1, 8), 4 + i % 20);
+    conflicts_with_debug = 0;
+    report_answers("writes behind results");
+    $display("grf_tb: writes behind results, OKAY with rst_n first low before the take: %0d", held_okay_early);
+    for (int offset = -1; offset < 3; offset++)
+      $display("grf_tb: writes behind results, OKAY with rst_n first low at edge %0d from the register write: %0d",
+               offset, held_okay[offset + 1]);
+    $display("grf_tb: writes behind results, OKAY with rst_n first low 3 or more edges after the register write: %0d",
+             held_okay[4]);
+    $display("grf_tb: writes behind results, ERROR: %0d", held_error);
+    if (held_okay[0] == 0) model.fail("no write ended OKAY with rst_n low at the edge before the register write");
     slave.keep_answers = 0;
     idle(8);
   endtask
@@ -1950,7 +2087,7 @@ module grf_tb;
       "workload":           return 3000;
       "rse_link":           return 12000;
       "rse_bsp_high":       return 16000;
-      "debug_reset_answer": return 20000;
+      "debug_reset_answer": return 40000;
       default:              return 8000;
     endcase
   endfunction
