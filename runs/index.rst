@@ -878,3 +878,36 @@ record of each run is in the file that the last column names.
      - 274 router violations
      - 13,432 (cells)
      - ``r22_top_through_make.rst``
+   * - 38
+     - ``a782815``
+     - ``grf_bank``
+     - rebuilt from RTL on a new machine, final layout (figures of run 34)
+     - +0.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,512.9 (cells)
+     - ``r23_port_repairs_and_shift_clocks.rst``
+   * - 38
+     - ``01f0a6b``
+     - ``grf_bank``
+     - sign-off with the shift mode timing the flops behind the clock gates, SIGNOFF PASS with 28 checks
+     - +0.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,512.9 (cells)
+     - ``r23_port_repairs_and_shift_clocks.rst``
+   * - 39
+     - ``01f0a6b``
+     - ``grf``
+     - placement of the repaired RTL on run 38's bank views, eight threads
+     - -303.4
+     - -513,980
+     - -164.8 (before the tree)
+     - not run
+     - not run
+     - 13,048.9 (cells)
+     - ``r23_port_repairs_and_shift_clocks.rst``

@@ -32,5 +32,5 @@ grf_bank,period_ns,1.111
 grf_bank,power_mw,22.4534
 grf_bank,setup_slack_ns,0.000829
 grf_bank,synth_cells,30251
-grf_bank,timed_endpoints,15368
+grf_bank,timed_endpoints,15669
 grf_bank,wire_length_um,549247

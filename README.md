@@ -11,31 +11,28 @@ the bank partition `grf_bank`, placed four times, and the top `grf`.
 
 ![The top's routed layout, run 37](runs/grf_route_run37.png)
 
-*Run 37's routed layout of the current top RTL, before its ECO stage: the
+*Run 37's routed layout of the top's previous RTL, before its ECO stage: the
 four banks around the spine, the NaT SRAMs and the debug slave at the east
 end. The last final layout of the top is run 32's, of earlier RTL
 (runs/grf_final_run32.png).*
 
-**The design is not signed off.** The bank reaches SIGNOFF PASS on the
-current commit's flow (run 34, sign-off at `428bbdb`, the same figures as
-run 25), and its hand-off views are built. The top does not, and release
-1.0 has not been made. Run 37 ran the top's current RTL through `make
-gds-grf` on the bank's final views as far as the routed ECO (runs record
-r22); its figures below run through global route, where it reads -321.6 ps
-at SS with 646 overflowed edges (run 34: 109,797), its detailed route,
-which leaves 274 router violations after sixteen rounds, and its routed and
-extracted database, which reads -294.4 ps at SS and +8.2 ps at FF with 11
-slew and capacitance misses before the routed ECO. The ECO's route had not
-ended its first round when the run was stopped, so run 37 has no final
-layout. The top's last final layout is run 32's, of earlier RTL, whose
-sign-off fails (runs record r19). Setup of the top stays open after three
-attempts: the input ports' 500 ps budget leaves about 550 ps to cross the
-die. `make signoff` has not run as one command, and on an empty build
-folder it would take more than twelve hours (5.8 hours for the bank's
-stages of run 34, and 6.5 for the top's stages of run 37 up to the point
-where it was stopped in its ECO). `signoff run --release` reads SIGNOFF
-PASS at the bank (29 checks, the recorded figures matched) and cannot pass
-at the top. Figures come from the runs and commits that the tables name.
+**The design is not signed off.** The bank reaches SIGNOFF PASS: it was
+rebuilt from RTL on this machine (run 38, the same figures as runs 25 and
+34) and signed off at `01f0a6b` with 28 checks, on the new shift
+constraints that time every flop behind its clock gates (runs record r23).
+The top does not, and release 1.0 has not been made. The top's RTL was
+repaired at `99dddeb` (a debug access no longer waits behind back-to-back
+RSE commands, `bsp` is 64 bits, and the debug slave answers each request
+as done or refused) and has no routed layout; a trial of it (run 39) reads
+-303.4 ps at SS after placement. The top's last routed layout, run 37's of
+the previous RTL, stopped in its routed ECO at -294.4 ps at SS and 274
+router violations (runs record r22), and its last final layout, run 32's
+of earlier RTL, fails sign-off (runs record r19). Setup of the top stays
+open after three attempts: the input ports' 500 ps budget leaves about
+550 ps to cross the die. `make signoff` has not run as one command. On an
+empty build folder it takes about 3 hours for the bank (run 38) and more
+than 6.5 hours for the top's stages (run 37 up to its ECO). Figures come
+from the runs and commits that the tables name.
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
@@ -47,28 +44,29 @@ recorded under [runs/](runs/), with the run table in
 
 ## Targets
 
-Each figure names its run and the commit that ran it. Run 34's bank and
-run 35's top trial come from the flow of `8591cac` and later (runs record
-r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
+Each figure names its run and the commit that ran it. Run 38's bank comes
+from the flow of `a782815` (runs record r23), the same figures as run 34's
+from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
+`728ec32` (runs record r19).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Reads per cycle | 12 | 12 | bench `test=workload`, run 34, `428bbdb` |
-| Writes per cycle | 8 | 8 | bench `test=workload`, run 34 |
-| Read latency | at most 4 cycles | 4 | bench `test=workload`, run 34 |
-| 96-register spill | at most 24 cycles | 24 | bench `test=workload`, run 34 |
-| Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 34 |
-| SLVT share | at most 25% | bank 2.5% in its final layout; top 14.0% at run 37's global route | runs 34 and 37 |
-| Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 34, `428bbdb` |
-| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the current RTL and the final bank views reads -351.0 ps at placement, -437.1 ps after its tree, -321.6 ps at global route and -294.4 ps routed and extracted (flow constraints, before the ECO) | runs 32 and 37 (`1d998bc`, tree on `547a198`) |
-| Hold at FF | met | bank +6.8 ps at sign-off (run 34); top +5.6 ps (run 32) | runs 34 and 32 |
-| Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 34 |
-| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 34 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 | run 34, `428bbdb`; release run at `3794b3b` |
+| Reads per cycle | 12 | 12 | bench `test=workload`, sign-off of run 38, `01f0a6b` |
+| Writes per cycle | 8 | 8 | bench `test=workload`, run 38 |
+| Read latency | at most 4 cycles | 4 | bench `test=workload`, run 38 |
+| 96-register spill | at most 24 cycles | 24 | bench `test=workload`, run 38 |
+| Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 38 |
+| SLVT share | at most 25% | bank 2.5% in its final layout; top 14.0% at run 37's global route | runs 38 and 37 |
+| Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 38, `01f0a6b` |
+| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the previous RTL reads -351.0 ps at placement, -321.6 ps at global route and -294.4 ps routed and extracted (flow constraints, before the ECO); run 39 on the current RTL reads -303.4 ps at placement | runs 32, 37 (`1d998bc`, tree on `547a198`) and 39 (`01f0a6b`) |
+| Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top +5.6 ps (run 32) | runs 38 and 32 |
+| Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 38 |
+| Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 38 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal | run 38, `01f0a6b`; the release run passed 29 on run 34 at `3794b3b` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, routing, LVS, clocks | run 32, `728ec32` |
 | Top routing | no overflow, no router violation | 646 overflowed edges after run 37's global route with repair (run 34: 109,797; run 35: 5,723), and 274 router violations after the sixteen rounds of its detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 37 and 32 |
-| Cells | about 123,000 in all | 4 x 30,253 + 62,476 = 183,488 synthesized; the size check counts 62,121 top cells against 57,000 | run 35, `428bbdb` |
-| Static IR drop | 1% bank, 2% top | bank 0.50% (run 34); top 1.96% (run 21), passed in run 32 | runs 34, 21, 32 |
+| Cells | about 123,000 in all | 4 x 30,253 + 64,758 = 185,770 synthesized; the size check counts 64,403 top cells against 57,000 | `01f0a6b` |
+| Static IR drop | 1% bank, 2% top | bank 0.50% (run 38); top 1.96% (run 21), passed in run 32 | runs 38, 21, 32 |
 
 
 ## Closed
@@ -76,16 +74,35 @@ r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
 - The specification of the ports, the plan with its size by unit, the
   review table, the integrator's guide, the RTL of both levels, the
   testbench, the reference model and the two Murphi models.
-- The function checks on the current RTL (run 34, `7371144`): at the top
-  the bench passes 16 of 16 runs, coverage and mutants pass (one survivor,
-  `state_d[2]` of the RSE stuck at 0, within the bar), at the bank 14 of 14
-  runs; the four-state check passes.
-- The bank: rebuilt from RTL to GDS (run 34), its sign-off reads SIGNOFF
-  PASS with 28 checks at `428bbdb`, with the outline goal (die area at most
-  14,200 um2); `make handoff-grf_bank` built its 15 views and reports (no
-  banned cell, 2.5% SLVT), and `make port-clocks LEVEL=grf_bank` reported
-  its port registers (mean arrival 451.3 ps at SS), and `signoff run
-  --release` passes at the bank with 29 checks, runs record r21.
+- Port repairs of the top (`99dddeb`, `01f0a6b`, runs record r23): a
+  waiting debug access holds `rse_cmd_ready` low, so it waits only for the
+  command running or taken in its arrival cycle (at most 27 cycles without
+  link waits); `bsp` is 64 bits and the backing-store counters 61, so
+  fills are right past 2^32 (every address right modulo 2^64); the core side
+  answers every debug request as done or refused and holds its answer
+  through its reset, so an access that ends with ERROR has had no effect.
+  Each has a bench test that fails on the RTL before the repair.
+- Shift constraints of both levels (`a782815`, `7c2b9bd`): scan enable is
+  held at the scan flops' SE pins, not at the port, so the clock gates pass
+  the clock and every flop behind them is timed in shift; `make
+  shift-clocks` finds no untimed pin on the bank's final database (3,641
+  with the port held, its bad case).
+- The function checks on the current RTL (`01f0a6b`): at the top the bench
+  passes 16 of 16 runs, coverage and mutants pass (one survivor,
+  `state_d[2]` of the RSE stuck at 0 in its kill branch, which moves only
+  timing that the specification does not pin), at the bank 14 of 14 runs,
+  coverage and mutants pass (one survivor, `g_read[10].load` stuck at 1,
+  which changes only R3 data that no valid operand reads); the four-state
+  check passes.
+- The bank: rebuilt from RTL to GDS on this machine (run 38, the same
+  figures as run 34, 3 h 05 min), its sign-off reads SIGNOFF PASS with 28
+  checks at `01f0a6b` with the outline goal (die area at most 14,200 um2),
+  shift setup +4,914 ps at SS and hold +6.8 ps at FF with the flops behind
+  the gates timed. `make handoff-grf_bank` built its views and reports on
+  run 38 (no banned cell, 2.5% SLVT), and `make port-clocks
+  LEVEL=grf_bank` reported its port registers (mean arrival 451.3 ps at
+  SS). `signoff run --release` passed at the bank with 29 checks on run 34
+  (`3794b3b`, runs record r21) and has not run on run 38.
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
 - The top's routed ECO stage is in the make chain (`f7e18e6`): on run 32's
@@ -107,13 +124,19 @@ r21), run 32's figures from `ae264f5` and `728ec32` (runs record r19).
   at 332.5 to 335.2 ps and a view path of 360.6 to 445.9 ps behind them,
   and hold repair after the tree took 490 cells (run 35's trial: 4,233).
 - Scan shifts end to end in simulation through every chain at both levels
-  on earlier final netlists (runs 20, 21 and 29).
+  on earlier final netlists (runs 20, 21 and 29); not run on run 38.
 
 
 ## Open
 
 Each open item has its row in `signoff/pending`.
 
+- The top's current RTL (`99dddeb` on) has no routed layout, so its
+  sign-off, its shift mode on the new constraints, its hand-off views and
+  its port clocks have not run. Run 39 placed it (-303.4 ps at SS, from
+  `wb_num[49]` to `stall_reg`) on run 38's bank views; the RSE's 61-bit
+  counter adds a path of -298.9 ps (`u_rse.slot_back_reg` to
+  `u_rse.link_dword_q[56]_reg`) that the previous RTL did not have.
 - Setup of the top (`grf:slack`, `place_timing`), after three attempts
   (runs 32, 34 and 35): run 32's final layout misses by 328 ps at SS and by
   76 ps at TT. On the current RTL and the fitted estimates, run 35's
@@ -146,6 +169,8 @@ Each open item has its row in `signoff/pending`.
   planned top size to the first synthesis (about 49,000). It cannot be
   changed here.
 - Port clocks (`port_clocks`): reported for the bank, not for the top.
+- Two surviving mutants, one at each level, are listed above with the
+  reason no test of the specified behaviour can kill them.
 - Release 1.0, the top's hand-off views and the release run of `make
   signoff` have not been made; the top's `signoff run --release` cannot
   pass without a final layout of its current RTL.
@@ -155,18 +180,20 @@ Each open item has its row in `signoff/pending`.
 The RTL of both levels was frozen at `fae5185`. Since then coverage runs in
 CI at both levels, and a change to `rtl/` needs a reason from a report, a
 review or a failing test. The bank's RTL is unchanged since the freeze. The
-top's changed three times, with ports and latency unchanged each time:
+top's changed four times, with ports and latency unchanged each time:
 
 | Commit | Change | Reason |
 | --- | --- | --- |
 | `936a8e6` | The reset and the router's result count enter the stall and the RSE's ready in their last gate; the router's picks take their own decode | run 21's placement report (runs record r17) |
 | `118ae42` | Each byte group of an operand (eight data bytes and NaT) holds its own copy of the R3 number with its own WB1 and result compares and bank select; the router decodes its picks once for each byte group | run 32's worst path, -328 ps at SS from one half copy of the R3 number across half the die (runs record r19) |
 | `60930f4` | The kit cells placed by hand sit behind wrappers of their own (`grf_buffer`, `grf_and_or`, `grf_nor`); the NaT SRAMs' hold buffers are left to the flow's hold repair | kit cells belong behind wrappers, as the SRAMs, clock gates and synchronisers are; hold is a layout fix |
+| `99dddeb` | A waiting debug access holds `rse_cmd_ready` low and starts no link move; `bsp` is 64 bits and the backing-store counters 61; the core side answers each debug request as done or refused (`ack_refused`), and the AHB side ends a raised request only on that answer | three failing bench tests: `debug_rse_stream`, `rse_bsp_high`, `debug_reset_answer` (runs record r23) |
 
-After `118ae42` and `60930f4` the bench (16 of 16 runs), coverage, mutants
-(one survivor within the bar) and the four-state check pass on the RTL
-(run 34). Equivalence of the final netlist to the RTL is judged by the
-sign-off command on a final layout, which run 34 has not reached.
+After `99dddeb` the bench (16 of 16 runs), coverage, mutants (one survivor
+within the bar) and the four-state check pass on the RTL (`01f0a6b`).
+Equivalence of the top's final netlist to the RTL is judged by the
+sign-off command on a final layout, which the current top RTL has not
+reached.
 
 ## Tools
 
@@ -196,6 +223,7 @@ not their dates.
 | `make place-timing` | Placed timing of each level on its func constraints, against the placement target |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` or `route`) |
 | `make port-clocks LEVEL=grf_bank`, then `LEVEL=grf` | Clock arrival and skew at the port registers of each interface |
+| `make shift-clocks LEVEL=grf_bank` (or `grf`) | The shift mode on a level's final database: fails on any pin that `check_setup` finds untimed other than a clock gate's test pin |
 | `make scan-shift-grf_bank scan-shift-grf` | Shift through every chain in simulation |
 | `make xcheck` | The four-state check after reset |
 | `make model` | The Murphi models (outside CI) |
