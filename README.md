@@ -228,13 +228,15 @@ not their dates.
 | `make xcheck` | The four-state check after reset |
 | `make model` | The Murphi models (outside CI) |
 
-`.ci/run` passed on a clean clone with an empty HOME at `a4c06d6` in
-1,026 s (17.1 minutes) with nothing else running on the machine, all 12
-steps passing; at `faf4f7c` it had taken 1,394 s. The four-state check, the
-top's early check and the function checks of both levels run in the
-background, and both levels synthesize side by side. The top's function
-checks (674 s), and synthesis (363 s) followed by the bank's placement
-(428 s), set the time.
+`.ci/run` passed on a clean clone with an empty HOME at `01f0a6b` in 949 s
+(15.8 minutes), all 12 steps passing, while the top's trial clock tree
+(eight threads) and the bank's release sign-off (four jobs) ran beside it;
+at `a4c06d6`, with the machine idle, it had taken 1,026 s. The four-state
+check, the top's early check and the function checks of both levels run in
+the background, and both levels synthesize side by side. The top's
+function checks (697 s), and synthesis (290 s) followed by the bank's
+placement (471 s), set the time.
 
 The bank's stages run on eight threads, and its ECOs on four; the top's
-on ten by default (`PNR_THREADS`), and run 37 on twelve. A run repeats exactly only at a fixed count.
+on ten by default (`PNR_THREADS`), run 37 on twelve and run 39 on eight.
+A run repeats exactly only at a fixed count.
