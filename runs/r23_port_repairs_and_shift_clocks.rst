@@ -149,7 +149,12 @@ at SS, hold +6.8 ps at FF, the same as the functional hold), since the
 flow's own constraints already time the shift paths with the gates
 passing the clock. The earlier sign-off of the same layout with the false path
 (``99dddeb``) had passed every other check and failed only the
-constrained check.
+constrained check. The release run at ``01f0a6b`` reads::
+
+    SIGNOFF PASS grf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make scan-shift-grf_bank SCAN_STAGE=6_final`` shifted through all 8
+chains of 399 flops on the final netlist (SCAN SHIFT grf_bank: PASS).
 
 Not done
 --------

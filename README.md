@@ -62,7 +62,7 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
 | Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top +5.6 ps (run 32) | runs 38 and 32 |
 | Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 38 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 38 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal | run 38, `01f0a6b`; the release run passed 29 on run 34 at `3794b3b` |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 with the recorded figures matched | run 38, `01f0a6b` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, routing, LVS, clocks | run 32, `728ec32` |
 | Top routing | no overflow, no router violation | 646 overflowed edges after run 37's global route with repair (run 34: 109,797; run 35: 5,723), and 274 router violations after the sixteen rounds of its detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 37 and 32 |
 | Cells | about 123,000 in all | 4 x 30,253 + 64,758 = 185,770 synthesized; the size check counts 64,403 top cells against 57,000 | `01f0a6b` |
@@ -101,8 +101,8 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
   the gates timed. `make handoff-grf_bank` built its views and reports on
   run 38 (no banned cell, 2.5% SLVT), and `make port-clocks
   LEVEL=grf_bank` reported its port registers (mean arrival 451.3 ps at
-  SS). `signoff run --release` passed at the bank with 29 checks on run 34
-  (`3794b3b`, runs record r21) and has not run on run 38.
+  SS). `signoff run --release` passes at the bank with 29 checks on run 38
+  at `01f0a6b`, its recorded figures matched.
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
 - The top's routed ECO stage is in the make chain (`f7e18e6`): on run 32's
@@ -124,7 +124,8 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
   at 332.5 to 335.2 ps and a view path of 360.6 to 445.9 ps behind them,
   and hold repair after the tree took 490 cells (run 35's trial: 4,233).
 - Scan shifts end to end in simulation through every chain at both levels
-  on earlier final netlists (runs 20, 21 and 29); not run on run 38.
+  on earlier final netlists (runs 20, 21 and 29), and at the bank on run
+  38's final netlist (8 chains of 399 flops).
 
 
 ## Open
