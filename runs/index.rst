@@ -911,3 +911,25 @@ record of each run is in the file that the last column names.
      - not run
      - 13,048.9 (cells)
      - ``r23_port_repairs_and_shift_clocks.rst``
+   * - 39
+     - ``01f0a6b``
+     - ``grf``
+     - clock tree after repair
+     - -337.5
+     - -605,140
+     - -2.8
+     - not run
+     - not run
+     - 401 hold cells
+     - ``r23_port_repairs_and_shift_clocks.rst``
+   * - 39
+     - ``01f0a6b``
+     - ``grf``
+     - global route after repair
+     - -286.3
+     - -417,463
+     - -4.7
+     - 528
+     - not run
+     - 13,698.6 (cells)
+     - ``r23_port_repairs_and_shift_clocks.rst``

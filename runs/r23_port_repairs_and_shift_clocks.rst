@@ -183,3 +183,43 @@ The FF figure is the banks'
 early capture before the tree, which takes the SS view's 360.6 ps at FF
 too (``dbg_wr_en[0]_reg`` into ``u_bank0``), and is not a finding. The
 placed layout is ``runs/grf_place_run39.png``.
+
+The run went on through the clock tree and global route, and was not
+taken further: a detailed route (three hours in run 37) could not have
+ended in the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 37, previous RTL
+     - Run 39, this RTL
+   * - placement, SS setup
+     - -351.0 ps
+     - -303.4 ps
+   * - clock tree after repair, SS setup
+     - -437.1 ps
+     - -337.5 ps
+   * - hold cells after the tree
+     - 490
+     - 401
+   * - global route after repair, SS setup
+     - -321.6 ps
+     - -286.3 ps
+   * - global route after repair, FF setup and hold
+     - -48.3 ps, -28.3 ps
+     - -7.9 ps, -4.7 ps
+   * - overflowed edges
+     - 646
+     - 528 (M2 130, M4 198, M6 162)
+   * - SLVT share
+     - 14.0%
+     - 14.3%
+
+The tree put the registers' mean at 738.2 ps at SS after seven stages,
+against 739.6 ps in the banks. At global route the worst path is
+``wb_num[35]`` to ``op_data[397]_reg`` (-286.3 ps), the input budget
+against the die crossing once more, and the RSE's counter path is no
+longer among the violations after repair. The overflow sits on M2, M4 and
+M6 as in run 37, so the detailed route would meet the same crowding where
+the south banks' read-data pins meet the spine.

@@ -23,8 +23,8 @@ constraints that time every flop behind its clock gates (runs record r23).
 The top does not, and release 1.0 has not been made. The top's RTL was
 repaired at `99dddeb` (a debug access no longer waits behind back-to-back
 RSE commands, `bsp` is 64 bits, and the debug slave answers each request
-as done or refused) and has no routed layout; a trial of it (run 39) reads
--303.4 ps at SS after placement. The top's last routed layout, run 37's of
+as done or refused) and has no detailed route; run 39 took it through
+global route, where it reads -286.3 ps at SS with 528 overflowed edges. The top's last routed layout, run 37's of
 the previous RTL, stopped in its routed ECO at -294.4 ps at SS and 274
 router violations (runs record r22), and its last final layout, run 32's
 of earlier RTL, fails sign-off (runs record r19). Setup of the top stays
@@ -56,15 +56,15 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
 | Read latency | at most 4 cycles | 4 | bench `test=workload`, run 38 |
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload`, run 38 |
 | Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 38 |
-| SLVT share | at most 25% | bank 2.5% in its final layout; top 14.0% at run 37's global route | runs 38 and 37 |
+| SLVT share | at most 25% | bank 2.5% in its final layout; top 14.3% at run 39's global route | runs 38 and 39 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 38, `01f0a6b` |
-| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the previous RTL reads -351.0 ps at placement, -321.6 ps at global route and -294.4 ps routed and extracted (flow constraints, before the ECO); run 39 on the current RTL reads -303.4 ps at placement | runs 32, 37 (`1d998bc`, tree on `547a198`) and 39 (`01f0a6b`) |
+| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the previous RTL reads -351.0 ps at placement, -321.6 ps at global route and -294.4 ps routed and extracted (flow constraints, before the ECO); run 39 on the current RTL reads -303.4 ps at placement, -337.5 ps after its tree and -286.3 ps at global route | runs 32, 37 (`1d998bc`, tree on `547a198`) and 39 (`01f0a6b`) |
 | Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top +5.6 ps (run 32) | runs 38 and 32 |
 | Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 38 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 38 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 with the recorded figures matched | run 38, `01f0a6b` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, routing, LVS, clocks | run 32, `728ec32` |
-| Top routing | no overflow, no router violation | 646 overflowed edges after run 37's global route with repair (run 34: 109,797; run 35: 5,723), and 274 router violations after the sixteen rounds of its detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 37 and 32 |
+| Top routing | no overflow, no router violation | 528 overflowed edges after run 39's global route with repair (run 37: 646; run 34: 109,797), and 274 router violations after the sixteen rounds of run 37's detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 39, 37 and 32 |
 | Cells | about 123,000 in all | 4 x 30,253 + 64,758 = 185,770 synthesized; the size check counts 64,403 top cells against 57,000 | `01f0a6b` |
 | Static IR drop | 1% bank, 2% top | bank 0.50% (run 38); top 1.96% (run 21), passed in run 32 | runs 38, 21, 32 |
 
@@ -134,10 +134,12 @@ Each open item has its row in `signoff/pending`.
 
 - The top's current RTL (`99dddeb` on) has no routed layout, so its
   sign-off, its shift mode on the new constraints, its hand-off views and
-  its port clocks have not run. Run 39 placed it (-303.4 ps at SS, from
-  `wb_num[49]` to `stall_reg`) on run 38's bank views; the RSE's 61-bit
-  counter adds a path of -298.9 ps (`u_rse.slot_back_reg` to
-  `u_rse.link_dword_q[56]_reg`) that the previous RTL did not have.
+  its port clocks have not run. Run 39 took it on run 38's bank views
+  through placement (-303.4 ps at SS, from `wb_num[49]` to `stall_reg`),
+  its clock tree (-337.5 ps) and global route (-286.3 ps, 528 overflowed
+  edges); at placement the RSE's 61-bit counter added a path of -298.9 ps
+  (`u_rse.slot_back_reg` to `u_rse.link_dword_q[56]_reg`) that repair
+  cleared by global route.
 - Setup of the top (`grf:slack`, `place_timing`), after three attempts
   (runs 32, 34 and 35): run 32's final layout misses by 328 ps at SS and by
   76 ps at TT. On the current RTL and the fitted estimates, run 35's
