@@ -142,31 +142,34 @@ Each open item has its row in `signoff/pending`.
   cleared by global route.
 - Setup of the top (`grf:slack`, `place_timing`), after three attempts
   (runs 32, 34 and 35): run 32's final layout misses by 328 ps at SS and by
-  76 ps at TT. On the current RTL and the fitted estimates, run 35's
+  76 ps at TT. On the previous RTL and the fitted estimates, run 35's
   placement reads -350.0 ps, from `rst_n` across the die into the stall
   and on to `rse_cmd_ready_reg`, and -244.5 ps at 705 `op_data` endpoints
   from `wb_num`. The input ports' 500 ps budget leaves about 550 ps to
   cross the die, and the wires take 200 to 300 ps of it. Run 37 reads
   -321.6 ps at global route (`wb_num[47]` to `op_data[141]_reg`) and
-  -294.4 ps routed and extracted, before its ECO.
+  -294.4 ps routed and extracted, before its ECO; run 39 on the current
+  RTL reads -286.3 ps at global route (`wb_num[35]` to
+  `op_data[397]_reg`).
 - Flat timing across the hierarchy (`flat_timing_route`), on run 32's
   final netlists: -327.7 ps in the top, -124.6 ps into the banks, -103.3 ps
   out of them; FF, hold and shift pass.
 - Slews (`grf:electrical`): 253 pins over 0.32 ns at SS in run 32. On the
-  current RTL, run 37's routed and extracted database reads 11 slew and
+  previous RTL, run 37's routed and extracted database reads 11 slew and
   capacitance misses under the flow's constraints before its ECO, which
   repaired 2,536 cells but did not finish routing them.
 - Routing, LVS and the deck (`grf:routing`, `grf:lvs`, `grf:drc`): run 32
   left 7 router violations with 2 shorts in the spine and M7 spacing
   markers beside the straps, one of which the deck finds. Run 37's detailed
-  route of the current top left 274 after sixteen rounds (48 shorts), most of them
-  where the read-data pins of `u_bank2` and `u_bank3` meet the spine's
-  bottom rows (runs record r22).
+  route of the previous top RTL left 274 after sixteen rounds (48 shorts),
+  most of them where the read-data pins of `u_bank2` and `u_bank3` meet the
+  spine's bottom rows (runs record r22). Run 39's global route of the
+  current RTL leaves 528 overflowed edges on M2, M4 and M6.
 - `hclk` clock slew (`grf:clocks`): 3 pins up to 66.23 ps at TT against
   60 ps in run 32. The debug slave is now fenced; its tree has not been
   built on a final layout.
-- Size (`size_total_cells`, `grf:size`): 183,488 synthesized cells against
-  about 123,000, and the sign-off size check counts 62,121 top cells
+- Size (`size_total_cells`, `grf:size`): 185,770 synthesized cells against
+  about 123,000, and the sign-off size check counts 64,403 top cells
   against its ceiling of 57,000, 1.5 times the locked 38,000. That locked
   figure is the first estimate doubled, while the architecture corrects the
   planned top size to the first synthesis (about 49,000). It cannot be
