@@ -234,14 +234,14 @@ not their dates.
 | `make xcheck` | The four-state check after reset |
 | `make model` | The Murphi models (outside CI) |
 
-`.ci/run` passed on a clean clone with an empty HOME at `01f0a6b` in 949 s
-(15.8 minutes), all 12 steps passing, while the top's trial clock tree
-(eight threads) and the bank's release sign-off (four jobs) ran beside it;
-at `a4c06d6`, with the machine idle, it had taken 1,026 s. The four-state
-check, the top's early check and the function checks of both levels run in
-the background, and both levels synthesize side by side. The top's
-function checks (697 s), and synthesis (290 s) followed by the bank's
-placement (471 s), set the time.
+`.ci/run` passed on a clean clone with an empty HOME at `4fa5ed5` in 689 s
+(11.5 minutes) with nothing else running on the machine, all 12 steps
+passing; at `01f0a6b`, with the top's trial tree and the bank's release
+sign-off running beside it, it took 949 s. The four-state check, the top's
+early check and the function checks of both levels run in the background,
+and both levels synthesize side by side. The top's function checks
+(611 s), and synthesis (250 s) followed by the bank's placement (283 s),
+set the time.
 
 The bank's stages run on eight threads, and its ECOs on four; the top's
 on ten by default (`PNR_THREADS`), run 37 on twelve and run 39 on eight.
