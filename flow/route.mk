@@ -171,12 +171,14 @@ $(PNR_BUILD)/grf/5_route.odb: $(PNR_BUILD)/grf/.5_route.sha
 # from 27 to 133 route guides and from 5.9 to 34.1 fF); FF setup went from
 # +35.4 to -290.7 ps and the slew and capacitance misses from 2 to 163
 # (runs record r24). The final stage takes the routed database.
+PNR_ECO_REPAIR ?= all
+
 $(PNR_BUILD)/grf/.5_eco.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/eco_route.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)
-	$(call pnr_stamp,$(PNR_SETTINGS_grf))
+	$(call pnr_stamp,$(PNR_SETTINGS_grf) repair $(PNR_ECO_REPAIR))
 
 $(PNR_BUILD)/grf/5_eco.odb: $(PNR_BUILD)/grf/.5_eco.sha
-	$(call pnr_run,grf,eco_route,5_eco)
+	$(call pnr_run,grf,eco_route,5_eco,PNR_ECO_REPAIR=$(PNR_ECO_REPAIR))
 
 $(PNR_BUILD)/grf/.6_final.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/finish.tcl $(PNR_ROOT)/flow/final.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)

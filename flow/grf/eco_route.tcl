@@ -89,11 +89,19 @@ foreach net [$block getNets] {
 
 # Repair on the extracted wires, inside the incremental global route's window.
 # Slews and capacitance first, then setup, then hold with margins for the new
-# wires; SLVT is free for hold alone, as in the route stage.
+# wires; SLVT is free for hold alone, as in the route stage. With
+# PNR_ECO_REPAIR=hold only hold is repaired, so that only the new hold
+# buffers' nets are routed again.
+set repair [env_or PNR_ECO_REPAIR all]
+if {$repair ni {all hold}} {
+  error "PNR_ECO_REPAIR is $repair, not all or hold"
+}
 global_route -start_incremental
 apply_dont_use
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 30 -max_utilization 90
+if {$repair eq "all"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 30 -max_utilization 90
+}
 apply_dont_use $slvt_flavour
 repair_timing -hold -hold_margin 5 -max_utilization 90
 apply_dont_use
