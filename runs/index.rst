@@ -933,3 +933,47 @@ record of each run is in the file that the last column names.
      - not run
      - 13,698.6 (cells)
      - ``r23_port_repairs_and_shift_clocks.rst``
+   * - 40
+     - ``01f0a6b``
+     - ``grf``
+     - detailed route of run 39's global route, twelve threads, routed and extracted (flow constraints)
+     - -256.0
+     - -345,657
+     - -4.9
+     - 528 (global route)
+     - 0
+     - 13,698.6 (cells)
+     - ``r24_top_routed_and_signed.rst``
+   * - 40
+     - ``01f0a6b``
+     - ``grf``
+     - routed ECO (2,783 cells, 6,450 nets routed again), then the final stage; left out of the chain
+     - -613.5
+     - -453,592
+     - +4.3
+     - not run
+     - 0
+     - not read
+     - ``r24_top_routed_and_signed.rst``
+   * - 40
+     - ``bb2e9f8``
+     - ``grf``
+     - final stage on the routed database
+     - -256.0
+     - -345,657
+     - -4.9
+     - not run
+     - 0
+     - 13,698.6 (cells)
+     - ``r24_top_routed_and_signed.rst``
+   * - 40
+     - ``bb2e9f8``
+     - ``grf``
+     - sign-off, SIGNOFF FAIL (ir, and four checks on stale pending rows; open: slack, electrical, size)
+     - -257.4
+     - -335,600
+     - -5.1
+     - not run
+     - 0
+     - 13,612.4 (cells)
+     - ``r24_top_routed_and_signed.rst``

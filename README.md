@@ -9,30 +9,29 @@ cache, and an AHB-Lite debug slave. It is built in ASAP7 at 900 MHz on a
 yield-restricted cell list, as two levels that are signed off one by one:
 the bank partition `grf_bank`, placed four times, and the top `grf`.
 
-![The top's routed layout, run 37](runs/grf_route_run37.png)
+![The top's final layout, run 40](runs/grf_final_run40.png)
 
-*Run 37's routed layout of the top's previous RTL, before its ECO stage: the
-four banks around the spine, the NaT SRAMs and the debug slave at the east
-end. The last final layout of the top is run 32's, of earlier RTL
-(runs/grf_final_run32.png).*
+*Run 40's final layout of the top's current RTL: the four banks around the
+filled spine, the NaT SRAMs and the debug slave at the east end.*
 
 **The design is not signed off.** The bank reaches SIGNOFF PASS: it was
 rebuilt from RTL on this machine (run 38, the same figures as runs 25 and
 34) and signed off at `01f0a6b` with 28 checks, on the new shift
 constraints that time every flop behind its clock gates (runs record r23).
-The top does not, and release 1.0 has not been made. The top's RTL was
-repaired at `99dddeb` (a debug access no longer waits behind back-to-back
-RSE commands, `bsp` is 64 bits, and the debug slave answers each request
-as done or refused) and has no detailed route; run 39 took it through
-global route, where it reads -286.3 ps at SS with 528 overflowed edges. The top's last routed layout, run 37's of
-the previous RTL, stopped in its routed ECO at -294.4 ps at SS and 274
-router violations (runs record r22), and its last final layout, run 32's
-of earlier RTL, fails sign-off (runs record r19). Setup of the top stays
-open after three attempts: the input ports' 500 ps budget leaves about
-550 ps to cross the die. `make signoff` has not run as one command. On an
-empty build folder it takes about 3 hours for the bank (run 38) and more
-than 6.5 hours for the top's stages (run 37 up to its ECO). Figures come
-from the runs and commits that the tables name.
+The top does not, and release 1.0 has not been made. The top's repaired
+RTL (`99dddeb`: a debug access no longer waits behind back-to-back RSE
+commands, `bsp` is 64 bits, and the debug slave answers each request as
+done or refused) was laid out to GDS in run 40 and its sign-off at
+`bb2e9f8` reads SIGNOFF FAIL (runs record r24): setup misses by 257.4 ps
+at SS and 61.3 ps at TT, one hold endpoint by 5.1 ps at FF, two pins over
+the slew limit by 3.5 ps at FF, the static drop is 2.02% against 2%, and
+the size check counts 64,403 cells against 57,000. Routing, the deck, the
+LVS trace, clocks, equivalence and the function checks pass on it. Setup
+of the top stays open after three attempts: the input ports' 500 ps budget
+leaves about 550 ps to cross the die. `make signoff` has not run as one
+command. On an empty build folder it takes about 3 hours for the bank (run
+38) and about 4.5 hours for the top's stages on twelve threads (runs 39 and
+40). Figures come from the runs and commits that the tables name.
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
@@ -46,8 +45,8 @@ recorded under [runs/](runs/), with the run table in
 
 Each figure names its run and the commit that ran it. Run 38's bank comes
 from the flow of `a782815` (runs record r23), the same figures as run 34's
-from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
-`728ec32` (runs record r19).
+from `8591cac` (runs record r21); run 40's top comes from the flow of
+`bb2e9f8` on the RTL of `01f0a6b` and run 38's bank views (runs record r24).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -56,17 +55,17 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
 | Read latency | at most 4 cycles | 4 | bench `test=workload`, run 38 |
 | 96-register spill | at most 24 cycles | 24 | bench `test=workload`, run 38 |
 | Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 38 |
-| SLVT share | at most 25% | bank 2.5% in its final layout; top 14.3% at run 39's global route | runs 38 and 39 |
+| SLVT share | at most 25% | bank 2.5% and top 14.3% in their final layouts | runs 38 and 40 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 38, `01f0a6b` |
-| Core clock, top | 1.111 ns at SS | -327.7 ps at sign-off (run 32, earlier RTL); run 37 on the previous RTL reads -351.0 ps at placement, -321.6 ps at global route and -294.4 ps routed and extracted (flow constraints, before the ECO); run 39 on the current RTL reads -303.4 ps at placement, -337.5 ps after its tree and -286.3 ps at global route | runs 32, 37 (`1d998bc`, tree on `547a198`) and 39 (`01f0a6b`) |
-| Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top +5.6 ps (run 32) | runs 38 and 32 |
+| Core clock, top | 1.111 ns at SS | -257.4 ps at SS and -61.3 ps at TT at sign-off; -299.3 ps at SS flat across the hierarchy | run 40, `bb2e9f8` |
+| Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top -5.1 ps at one endpoint (run 40) | runs 38 and 40 |
 | Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 38 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 38 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 with the recorded figures matched | run 38, `01f0a6b` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, routing, LVS, clocks | run 32, `728ec32` |
-| Top routing | no overflow, no router violation | 528 overflowed edges after run 39's global route with repair (run 37: 646; run 34: 109,797), and 274 router violations after the sixteen rounds of run 37's detailed route, at the south banks' read-data pins; 7 router violations in run 32 | runs 39, 37 and 32 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: failed routing, ir, drc, lvs and clocks, of which all but ir only on pending rows that nothing failed under any more (rows since removed); open: slack, electrical, size | run 40, `bb2e9f8` |
+| Top routing | no overflow, no router violation | 0 router violations and 0 antenna violations after 14 rounds of the detailed route, from 528 overflowed edges at global route; the sign-off's routing rules pass | runs 39 and 40 |
 | Cells | about 123,000 in all | 4 x 30,253 + 64,758 = 185,770 synthesized; the size check counts 64,403 top cells against 57,000 | `01f0a6b` |
-| Static IR drop | 1% bank, 2% top | bank 0.50% (run 38); top 1.96% (run 21), passed in run 32 | runs 38, 21, 32 |
+| Static IR drop | 1% bank, 2% top | bank 0.50% (run 38); top 2.02% on VDD and 2.00% on VSS (run 40) | runs 38 and 40 |
 
 
 ## Closed
@@ -105,10 +104,20 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
   at `01f0a6b`, its recorded figures matched.
 - The yield cell list, synthesis of both levels with no banned cell, the
   constraints of both modes at both levels.
-- The top's routed ECO stage is in the make chain (`f7e18e6`): on run 32's
-  routed database it repaired 2,836 cells on the extracted wires and routed
-  only the touched nets again, to 0 router violations after 15 rounds
-  (runs record r20). Its final database was not signed off.
+- The top's layout of the current RTL (run 40, runs record r24): detailed
+  route to 0 router and antenna violations in 3,107 s on twelve threads,
+  final stage and GDS with the bank's layout merged in; the sign-off's
+  routing rules, deck, LVS trace, clock checks, equivalence, gate-level
+  simulation and function checks pass on it. `make shift-clocks LEVEL=grf`
+  finds no untimed pin in shift (4,857 scan flops), `make port-clocks
+  LEVEL=grf` reports the top's port registers (mean arrival 616.2 ps on
+  `clk`, 134.2 ps on `hclk` at SS), `make handoff-grf` built the top's 16
+  views and reports (no banned cell, 14.3% SL), and scan shifts through
+  the top's 9 chains on its final netlist.
+- The top's routed ECO stage (`make eco-grf`) is out of the chain to the
+  GDS (`bb2e9f8`): on run 40 its second route lengthened the nets that it
+  repaired and took the final layout from -256.0 to -613.5 ps at SS (runs
+  record r24).
 - The estimates of the top's stages follow the extracted wires of run 32
   (runs record r20), and `make place-timing` now reads the top on them.
 - The top's floorplan: the spine is 90.92 um high from the cut demand of
@@ -124,62 +133,43 @@ from `8591cac` (runs record r21); run 32's figures come from `ae264f5` and
   at 332.5 to 335.2 ps and a view path of 360.6 to 445.9 ps behind them,
   and hold repair after the tree took 490 cells (run 35's trial: 4,233).
 - Scan shifts end to end in simulation through every chain at both levels
-  on earlier final netlists (runs 20, 21 and 29), and at the bank on run
-  38's final netlist (8 chains of 399 flops).
+  on earlier final netlists (runs 20, 21 and 29), at the bank on run 38's
+  final netlist (8 chains of 399 flops) and at the top on run 40's (9
+  chains of 222 to 2,176 flops).
 
 
 ## Open
 
 Each open item has its row in `signoff/pending`.
 
-- The top's current RTL (`99dddeb` on) has no routed layout, so its
-  sign-off, its shift mode on the new constraints, its hand-off views and
-  its port clocks have not run. Run 39 took it on run 38's bank views
-  through placement (-303.4 ps at SS, from `wb_num[49]` to `stall_reg`),
-  its clock tree (-337.5 ps) and global route (-286.3 ps, 528 overflowed
-  edges); at placement the RSE's 61-bit counter added a path of -298.9 ps
-  (`u_rse.slot_back_reg` to `u_rse.link_dword_q[56]_reg`) that repair
-  cleared by global route.
 - Setup of the top (`grf:slack`, `place_timing`), after three attempts
-  (runs 32, 34 and 35): run 32's final layout misses by 328 ps at SS and by
-  76 ps at TT. On the previous RTL and the fitted estimates, run 35's
-  placement reads -350.0 ps, from `rst_n` across the die into the stall
-  and on to `rse_cmd_ready_reg`, and -244.5 ps at 705 `op_data` endpoints
-  from `wb_num`. The input ports' 500 ps budget leaves about 550 ps to
-  cross the die, and the wires take 200 to 300 ps of it. Run 37 reads
-  -321.6 ps at global route (`wb_num[47]` to `op_data[141]_reg`) and
-  -294.4 ps routed and extracted, before its ECO; run 39 on the current
-  RTL reads -286.3 ps at global route (`wb_num[35]` to
-  `op_data[397]_reg`).
-- Flat timing across the hierarchy (`flat_timing_route`), on run 32's
-  final netlists: -327.7 ps in the top, -124.6 ps into the banks, -103.3 ps
-  out of them; FF, hold and shift pass.
-- Slews (`grf:electrical`): 253 pins over 0.32 ns at SS in run 32. On the
-  previous RTL, run 37's routed and extracted database reads 11 slew and
-  capacitance misses under the flow's constraints before its ECO, which
-  repaired 2,536 cells but did not finish routing them.
-- Routing, LVS and the deck (`grf:routing`, `grf:lvs`, `grf:drc`): run 32
-  left 7 router violations with 2 shorts in the spine and M7 spacing
-  markers beside the straps, one of which the deck finds. Run 37's detailed
-  route of the previous top RTL left 274 after sixteen rounds (48 shorts),
-  most of them where the read-data pins of `u_bank2` and `u_bank3` meet the
-  spine's bottom rows (runs record r22). Run 39's global route of the
-  current RTL leaves 528 overflowed edges on M2, M4 and M6.
-- `hclk` clock slew (`grf:clocks`): 3 pins up to 66.23 ps at TT against
-  60 ps in run 32. The debug slave is now fenced; its tree has not been
-  built on a final layout.
+  (runs 32, 34 and 35): run 40's final layout misses by 257.4 ps at SS
+  (`wb_num[35]` to `op_data[397]_reg`, 2,121 of 11,070 endpoints) and by
+  61.3 ps at TT; FF passes. The input ports' 500 ps budget leaves about
+  550 ps to cross the die, and the wires take 200 to 300 ps of it.
+- Hold of the top (`grf:slack`): one endpoint misses by 5.1 ps at FF in
+  both modes (`wb_data[417]` to `router_wr_data[353]_reg`). A hold buffer
+  needs a routed ECO; threshold swaps alone, tried on run 40, left it at
+  -0.1 ps under the flow's constraints (runs record r24).
+- Slews (`grf:electrical`): 2 pins over the 0.32 ns limit at FF in run 40,
+  worst 0.3235 ns at `wire15349/A`.
+- Static IR drop (`grf:ir`): 2.02% on VDD and 2.00% on VSS in run 40
+  against the top's 2% (1.96% in run 21), at the east end of `u_bank3` and
+  `u_bank1`.
+- Flat timing across the hierarchy (`flat_timing_route`), on run 40's and
+  run 38's final netlists: at SS -299.3 ps in the top, -191.1 ps out of the
+  banks into the top, +23.0 ps into the banks and +19.2 ps inside them; FF,
+  hold and shift pass.
 - Size (`size_total_cells`, `grf:size`): 185,770 synthesized cells against
   about 123,000, and the sign-off size check counts 64,403 top cells
   against its ceiling of 57,000, 1.5 times the locked 38,000. That locked
   figure is the first estimate doubled, while the architecture corrects the
   planned top size to the first synthesis (about 49,000). It cannot be
   changed here.
-- Port clocks (`port_clocks`): reported for the bank, not for the top.
 - Two surviving mutants, one at each level, are listed above with the
   reason no test of the specified behaviour can kill them.
-- Release 1.0, the top's hand-off views and the release run of `make
-  signoff` have not been made; the top's `signoff run --release` cannot
-  pass without a final layout of its current RTL.
+- Release 1.0 and the release run of `make signoff` have not been made;
+  the top's `signoff run --release` cannot pass while its sign-off fails.
 
 ## RTL
 
@@ -197,9 +187,8 @@ top's changed four times, with ports and latency unchanged each time:
 
 After `99dddeb` the bench (16 of 16 runs), coverage, mutants (one survivor
 within the bar) and the four-state check pass on the RTL (`01f0a6b`).
-Equivalence of the top's final netlist to the RTL is judged by the
-sign-off command on a final layout, which the current top RTL has not
-reached.
+The sign-off command finds the top's final netlist of run 40 equivalent to
+the RTL at `bb2e9f8` (with `scan_en` and the first bank's scan inputs at 0).
 
 ## Tools
 
@@ -225,7 +214,7 @@ not their dates.
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views |
 | `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank leaf-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, the scan-enable ECO and the clock leaf ECO that keep the other wires, fill, extraction and GDS |
-| `make cts-grf global-route-grf route-grf eco-grf final-grf gds-grf` | The top's clock tree, global and detailed routing, repair on the extracted wires with only the touched nets routed again, fill, extraction and GDS with the bank's layout merged in |
+| `make cts-grf global-route-grf route-grf final-grf gds-grf` | The top's clock tree, global and detailed routing, fill, extraction and GDS with the bank's layout merged in; `make eco-grf` runs the repair on the extracted routed wires, with only the touched nets routed again, outside that chain (`PNR_ECO_REPAIR=hold` for hold buffers alone) |
 | `make place-timing` | Placed timing of each level on its func constraints, against the placement target |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` or `route`) |
 | `make port-clocks LEVEL=grf_bank`, then `LEVEL=grf` | Clock arrival and skew at the port registers of each interface |
@@ -244,5 +233,5 @@ and both levels synthesize side by side. The top's function checks
 set the time.
 
 The bank's stages run on eight threads, and its ECOs on four; the top's
-on ten by default (`PNR_THREADS`), run 37 on twelve and run 39 on eight.
+on ten by default (`PNR_THREADS`), runs 37 and 40 on twelve and run 39 on eight.
 A run repeats exactly only at a fixed count.
