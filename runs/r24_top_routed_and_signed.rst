@@ -209,8 +209,17 @@ at FF, inserted 2 hold buffers (the worst endpoint,
 resizer's own estimate), and routed 20 nets again with no overflow. Its
 detailed route stopped once more on the pin ``op_data[358]_reg/SI``, and
 the second one ended with 0 violations after four rounds (121, 21, 21, 0),
-2,394 s for the stage. Its database was not taken through the chain to a
-signed final layout in this run.
+2,394 s for the stage. The final stage's script, run on that database as
+a trial outside ``make`` and outside the build folder, read under the
+flow's constraints::
+
+    6_final SS  setup WNS  -256.0 ps  TNS -345403.7 ps  hold WNS    10.9 ps
+    6_final FF  setup WNS    35.4 ps  TNS       0.0 ps  hold WNS     4.3 ps
+    6_final slew and capacitance misses 2
+
+It was not streamed to GDS or signed off, and the chain to the GDS still
+takes the routed database, so every sign-off figure above is of the layout
+without the two hold buffers.
 
 The two slew misses at FF and the static drop of 2.02% were not worked on;
 the top's grid is laid in its floorplan, which run 40 kept from run 39.

@@ -148,9 +148,11 @@ Each open item has its row in `signoff/pending`.
   61.3 ps at TT; FF passes. The input ports' 500 ps budget leaves about
   550 ps to cross the die, and the wires take 200 to 300 ps of it.
 - Hold of the top (`grf:slack`): one endpoint misses by 5.1 ps at FF in
-  both modes (`wb_data[417]` to `router_wr_data[353]_reg`). A hold buffer
-  needs a routed ECO; threshold swaps alone, tried on run 40, left it at
-  -0.1 ps under the flow's constraints (runs record r24).
+  both modes (`wb_data[417]` to `router_wr_data[353]_reg`). `make eco-grf
+  PNR_ECO_REPAIR=hold` put 2 hold buffers on run 40's routed database and
+  routed them to 0 violations, and a trial of the final stage on it reads
+  +4.3 ps of hold at FF under the flow's constraints; it is not yet in the
+  chain to the GDS, nor signed off (runs record r24).
 - Slews (`grf:electrical`): 2 pins over the 0.32 ns limit at FF in run 40,
   worst 0.3235 ns at `wire15349/A`.
 - Static IR drop (`grf:ir`): 2.02% on VDD and 2.00% on VSS in run 40
