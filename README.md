@@ -30,8 +30,9 @@ LVS trace, clocks, equivalence and the function checks pass on it. Setup
 of the top stays open after three attempts: the input ports' 500 ps budget
 leaves about 550 ps to cross the die. `make signoff` has not run as one
 command. On an empty build folder it takes about 3 hours for the bank (run
-38) and about 4.5 hours for the top's stages on twelve threads (runs 39 and
-40). Figures come from the runs and commits that the tables name.
+38) and about 3 hours for the top's stages (run 39 on eight threads to
+global route, run 40 on twelve from there). Figures come from the runs and
+commits that the tables name.
 
 The port behaviour is in [doc/interface.rst](doc/interface.rst), the
 structure, floorplan, clocking and budgets in [doc/plan.rst](doc/plan.rst),
@@ -115,9 +116,10 @@ from `8591cac` (runs record r21); run 40's top comes from the flow of
   views and reports (no banned cell, 14.3% SL), and scan shifts through
   the top's 9 chains on its final netlist.
 - The top's routed ECO stage (`make eco-grf`) is out of the chain to the
-  GDS (`bb2e9f8`): on run 40 its second route lengthened the nets that it
-  repaired and took the final layout from -256.0 to -613.5 ps at SS (runs
-  record r24).
+  GDS (`bb2e9f8`) and stays in the tree: on run 40, with the flow at
+  `fc8f1d4`, its second route lengthened the nets that it repaired and took
+  the final layout from -256.0 to -613.5 ps at SS (runs record r24). Its
+  hold-only mode (`0daabcc`) ran once, on run 40's routed database.
 - The estimates of the top's stages follow the extracted wires of run 32
   (runs record r20), and `make place-timing` now reads the top on them.
 - The top's floorplan: the spine is 90.92 um high from the cut demand of
@@ -225,10 +227,11 @@ not their dates.
 | `make xcheck` | The four-state check after reset |
 | `make model` | The Murphi models (outside CI) |
 
-`.ci/run` passed on a clean clone with an empty HOME at `4fa5ed5` in 689 s
-(11.5 minutes) with nothing else running on the machine, all 12 steps
-passing; at `01f0a6b`, with the top's trial tree and the bank's release
-sign-off running beside it, it took 949 s. The four-state check, the top's
+`.ci/run` passed on a clean clone with an empty HOME at `3484863` in 781 s
+(13 minutes), all 12 steps passing, with a trial of the top's final stage
+running beside it for its first ten minutes; later commits change only the
+README, the runs record and the wording of pending rows. At `4fa5ed5`, with
+nothing else running on the machine, it took 689 s. The four-state check, the top's
 early check and the function checks of both levels run in the background,
 and both levels synthesize side by side. The top's function checks
 (611 s), and synthesis (250 s) followed by the bank's placement (283 s),
