@@ -18,55 +18,52 @@ Release 1.0
 -----------
 
 The block is not signed off. The bank passes sign-off on its final layout
-(run 34, SIGNOFF PASS with 28 checks at commit ``428bbdb``, the same figures
-as run 25, runs record r21), and ``make handoff-grf_bank`` has built its
-views from that layout. The top's last final layout, that of run 32, fails
-sign-off (runs record r19), and the current top RTL has no final layout:
-run 37 routed it, with 274 router violations left, and was stopped in its
-routed ECO (runs record r22). Each miss stands in the sign-off pending list with its figure. The top's
-views are therefore not built, and release 1.0 has not been made. Top views
-that you build from a later layout serve for floorplanning and early
-timing, and they will change.
+(run 38, SIGNOFF PASS with 28 checks at commit ``01f0a6b``, the same
+figures as runs 25 and 34, runs record r23), and ``make handoff-grf_bank``
+has built its views from that layout. The top's final layout of the
+current RTL, that of run 40, fails sign-off (runs record r24), and release
+1.0 has not been made. ``make handoff-grf`` has built the top's views from
+that layout; they serve for floorplanning and early timing, and they will
+change when its misses are mended. Each miss stands in the sign-off pending
+list with its figure.
 
-.. list-table:: Sign-off of run 32 (runs record r19)
+.. list-table:: Sign-off of run 40 (runs record r24)
    :header-rows: 1
 
    * - Check
-     - Run 32
+     - Run 40
      - Limit
    * - Setup at SS, ``func``
-     - -327.7 ps, 2,081 of 9,548 endpoints
+     - -257.4 ps, 2,121 of 11,070 endpoints
      - 0 ps
    * - Setup at TT, ``func``
-     - -75.8 ps, 302 endpoints
+     - -61.3 ps, 905 endpoints
      - 0 ps
-   * - Setup at FF, hold at every corner, ``shift`` mode
-     - met, worst hold +5.6 ps
+   * - Setup at FF, ``shift`` mode setup
+     - met
      - 0 ps
-   * - Data slew at SS
-     - 253 pins over, worst 0.497 ns
+   * - Hold at FF, both modes
+     - -5.1 ps at one endpoint (``wb_data[417]`` to
+       ``router_wr_data[353]_reg``)
+     - 0 ps
+   * - Data slew at FF
+     - 2 pins over, worst 0.3235 ns; none at SS or TT
      - 0.32 ns
-   * - Clock pin slew at TT
-     - 3 ``hclk`` pins over, worst 66.23 ps
-     - 60 ps
-   * - LVS
-     - 2 shorts
-     - none
-   * - Routing and DRC
-     - 8 routing markers, 2 M7.S.1 markers at (266.1, 6.3) um
+   * - Clock checks, LVS trace, routing rules, deck
+     - met
      - none
    * - Static IR drop
-     - met
+     - 2.02% on VDD, 2.00% on VSS
      - 2% of the supply
 
-The worst setup path is inside the top, where the operand select is
-broadcast across the 64 bits of an operand. Flat timing of run 32's routed
-netlists and extracted parasitics with run 25's bank reads -327.7 ps in the
-top's own paths, -124.6 ps from the top into the banks and -103.3 ps from
-the banks into the top at SS, and +19.1 ps inside each bank (runs record
-r19). The top's sign-off times the banks by their timing views, so its
-figures rest on the bank's abstract, and flat timing is the check across
-the hierarchy.
+The worst setup paths run from the input ports, in at 500 ps, across the
+die into the operand select. Flat timing of run 40's final netlist and
+parasitics with run 38's bank reads -299.3 ps in the top's own paths,
+-191.1 ps from the banks into the top and +23.0 ps from the top into the
+banks at SS, and +19.2 ps inside each bank; flat hold passes at every
+corner (+7.0 ps at FF) (runs record r24). The top's sign-off times the
+banks by their timing views, so its figures rest on the bank's abstract,
+and flat timing is the check across the hierarchy.
 
 Views
 -----
@@ -485,8 +482,13 @@ r21). At SS its 1,110 read-port registers are clocked 393.7 to 511.7 ps
 after its clock pin, its 2,925 write-port registers 390.6 to 523.6 ps, and
 the mean register arrival is 451.3 ps. The mean is 313.3 ps at TT and
 236.5 ps at FF, where the write-port registers span 272.3 to 366.2 ps and
-205.5 to 279.5 ps. The top's report has not been made,
-since the current top RTL has no final layout. The table holds the other
+205.5 to 279.5 ps. On the top's final database (run 40, runs record r24)
+at SS the registers of the issue and operand ports are clocked 546.0 to
+696.4 ps after the clock's source edge, those of the result ports 547.6 to
+708.9 ps, the RSE command port's 547.8 to 707.2 ps, the cache link's 547.8
+to 687.7 ps and the AHB port's 119.1 to 149.7 ps on ``hclk``; the mean
+arrival is 616.2 ps on ``clk`` and 134.2 ps on ``hclk``, and the four bank
+clock pins are reached at 248.8 to 294.0 ps. The table holds the other
 figures that the run records contain.
 
 .. list-table::
@@ -520,11 +522,12 @@ figures that the run records contain.
      - within the limit, figure not recorded
      - runs 29 and 32 (runs records r18 and r19)
    * - Worst register clock slew at TT (limit 60 ps)
-     - bank 46.7 ps, top 66.23 ps on ``hclk``
-     - runs 22 and 32 (runs records r16 and r19)
+     - bank 46.7 ps; top within the limit, figure not recorded (66.23 ps
+       on ``hclk`` in run 32)
+     - runs 22 and 40 (runs records r16 and r24)
    * - Arrival and skew at the port registers of each interface
-     - not yet measured
-     - ``make port-clocks`` not run on final databases
+     - in the paragraph above
+     - runs 34 and 40 (runs records r21 and r24)
    * - Clock arrivals at FF and TT
      - not yet measured
      -
