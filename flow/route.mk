@@ -164,14 +164,17 @@ $(PNR_BUILD)/grf/5_route.odb: $(PNR_BUILD)/grf/.5_route.sha
 # Repair on the routed wires, with only the nets that it touches routed
 # again. On run 27's routed database a trial of it began its detailed route
 # with 63,979 violations and was stopped after that round (runs record r18).
-# It is left out of the chain to the GDS: on run 40 it took the worst setup
+# Its full repair (PNR_ECO_REPAIR=all) is left out of the chain to the GDS:
+# on run 40 it took the worst setup
 # slack at SS from -256.0 ps on the routed wires to -613.5 ps on the final
 # extraction: 300 nets came out of its second route with more than twice
 # their capacitance, most nets of the new worst path among them (one grew
 # from 27 to 133 route guides and from 5.9 to 34.1 fF); FF setup went from
 # +35.4 to -290.7 ps and the slew and capacitance misses from 2 to 163
-# (runs record r24). The final stage takes the routed database.
-PNR_ECO_REPAIR ?= all
+# (runs record r24). The chain takes its hold-only mode, which leaves the
+# slew, capacitance and setup repair out and routes only the hold buffers'
+# nets again (2 buffers and 20 nets on run 40).
+PNR_ECO_REPAIR ?= hold
 
 $(PNR_BUILD)/grf/.5_eco.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/eco_route.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)
@@ -180,7 +183,7 @@ $(PNR_BUILD)/grf/.5_eco.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/e
 $(PNR_BUILD)/grf/5_eco.odb: $(PNR_BUILD)/grf/.5_eco.sha
 	$(call pnr_run,grf,eco_route,5_eco,PNR_ECO_REPAIR=$(PNR_ECO_REPAIR))
 
-$(PNR_BUILD)/grf/.6_final.sha: $(PNR_BUILD)/grf/5_route.odb $(PNR_ROOT)/flow/grf/finish.tcl $(PNR_ROOT)/flow/final.tcl \
+$(PNR_BUILD)/grf/.6_final.sha: $(PNR_BUILD)/grf/5_eco.odb $(PNR_ROOT)/flow/grf/finish.tcl $(PNR_ROOT)/flow/final.tcl \
     $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_STAGE_INPUTS_grf)
 	$(call pnr_stamp,$(PNR_SETTINGS_grf))
 
