@@ -21,7 +21,7 @@ The block is not signed off. The bank passes sign-off on its final layout
 (run 38, SIGNOFF PASS with 28 checks at commit ``01f0a6b``, the same
 figures as runs 25 and 34, runs record r23), and ``make handoff-grf_bank``
 has built its views from that layout. The top's final layout of the
-current RTL, that of run 40, fails sign-off (runs record r24), and release
+current RTL, that of run 40, is not signed off (SIGNOFF OPEN, runs record r24), and release
 1.0 has not been made. ``make handoff-grf`` has built the top's views from
 that layout; they serve for floorplanning and early timing, and they will
 change when its misses are mended. Each miss stands in the sign-off pending
@@ -37,14 +37,14 @@ list with its figure.
      - -257.4 ps, 2,121 of 11,070 endpoints
      - 0 ps
    * - Setup at TT, ``func``
-     - -61.3 ps, 905 endpoints
+     - -61.3 ps, 900 endpoints
      - 0 ps
    * - Setup at FF, ``shift`` mode setup
      - met
      - 0 ps
-   * - Hold at FF, both modes
-     - -5.1 ps at one endpoint (``wb_data[417]`` to
-       ``router_wr_data[353]_reg``)
+   * - Hold at every corner, both modes
+     - met, with two hold buffers from the routed ECO's hold-only mode
+       (-5.1 ps at one endpoint without them)
      - 0 ps
    * - Data slew at FF
      - 2 pins over, worst 0.3235 ns; none at SS or TT
@@ -57,8 +57,8 @@ list with its figure.
      - 2% of the supply
 
 The worst setup paths run from the input ports, in at 500 ps, across the
-die into the operand select. Flat timing of run 40's final netlist and
-parasitics with run 38's bank reads -299.3 ps in the top's own paths,
+die into the operand select. Flat timing of run 40's final netlist before
+the hold ECO and its parasitics with run 38's bank reads -299.3 ps in the top's own paths,
 -191.1 ps from the banks into the top and +23.0 ps from the top into the
 banks at SS, and +19.2 ps inside each bank; flat hold passes at every
 corner (+7.0 ps at FF) (runs record r24). The top's sign-off times the

@@ -977,3 +977,36 @@ record of each run is in the file that the last column names.
      - 0
      - 13,612.4 (cells)
      - ``r24_top_routed_and_signed.rst``
+   * - 40
+     - ``0daabcc``
+     - ``grf``
+     - routed ECO, hold only (2 hold buffers, 20 nets routed again), before repair
+     - -256.0
+     - -345,657
+     - -4.9
+     - 0 (incremental)
+     - 0
+     - not read
+     - ``r24_top_routed_and_signed.rst``
+   * - 40
+     - ``93a748a``
+     - ``grf``
+     - final stage on the hold-only ECO
+     - -256.0
+     - -345,404
+     - +4.3
+     - not run
+     - 0
+     - not read
+     - ``r24_top_routed_and_signed.rst``
+   * - 40
+     - ``93a748a``
+     - ``grf``
+     - sign-off, SIGNOFF OPEN (open: size, ir, slack, electrical)
+     - -257.4
+     - -335,300
+     - +4.1
+     - not run
+     - 0
+     - 13,613 (cells)
+     - ``r24_top_routed_and_signed.rst``

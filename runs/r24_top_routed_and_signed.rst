@@ -4,9 +4,10 @@ The top's repaired RTL routed and through sign-off
 Run 40 took run 39's global route of the top's RTL at ``01f0a6b`` (on run
 38's bank views) through the detailed route, the routed ECO, the final
 stage and the GDS, on twelve threads, and the top's sign-off ran on the
-result. The routed ECO made the layout worse, so the final stage now takes
-the routed database (``bb2e9f8``), and the final layout, GDS and sign-off
-below come from that chain.
+result. The routed ECO's full repair made the layout worse, so the final
+stage took the routed database (``bb2e9f8``) for the first final layout,
+GDS and sign-off below; the chain then took the ECO's new hold-only mode
+(``93a748a``), and the last final layout and sign-off come from it.
 
 Run 39's floorplan and placement stamps
 ---------------------------------------
@@ -35,8 +36,8 @@ The stage took 3,107 s and ended after its fourteenth round with no
 violation and no antenna violation, although global route had left 528
 overflowed edges (run 37: 646, and 274 violations after 10,977 s).
 
-The routed ECO, and why it left the chain
------------------------------------------
+The routed ECO's full repair, and why it left the chain
+-------------------------------------------------------
 
 The ECO stage timed the extracted routed wires before repair::
 
@@ -91,8 +92,8 @@ layout merged in (301 MB).
    Run 40's final layout: the four banks above and below the spine, the
    NaT SRAMs and the debug slave at the east end; the spine is filled.
 
-Sign-off
---------
+Sign-off before the hold ECO
+----------------------------
 
 ``signoff run signoff/grf.toml -j 8 --record`` at ``bb2e9f8`` on this
 layout (37 minutes, with the top's own checks beside it) read::
@@ -131,10 +132,10 @@ layout, so the rows ``grf:lvs``, ``grf:routing``, ``grf:drc`` and
 Function checks passed again on this RTL: design, structure, equivalence of
 the final netlist (with ``scan_en`` and the first bank's scan inputs at 0),
 the bench's 16 runs, coverage, mutants and gate-level simulation (24
-items). The record run wrote its 18 figures to ``runs/signoff.csv``.
+items).
 
-Checks of the project on the final layout
------------------------------------------
+Checks of the project on the final layout before the hold ECO
+-------------------------------------------------------------
 
 ``make shift-clocks LEVEL=grf``::
 
@@ -183,46 +184,69 @@ hierarchical hold reads -5.1 ps at one endpoint; the two figures were not
 reconciled. Run 32 read -327.7, -103.3 and -124.6 ps on the same three
 classes.
 
+The hold-only ECO in the chain
+------------------------------
+
+The sign-off above left one hold endpoint at -5.1 ps at FF. Threshold
+swaps alone were tried first on the routed database with a trial stage
+(the bank's swap stage adapted to the top, not kept): they slowed two
+cells of the failing path and left -0.1 ps under the flow's constraints,
+with no other cell on it that the trial's margins let it slow (30 ps of
+setup slack, 220 ps of driven slew, a slower flavour than its own); the
+trial's own slack summary after the swaps (-1,272.6 ps at SS) disagreed
+with its path reports (-256.0 ps), which was not explained.
+
+The routed ECO then took ``PNR_ECO_REPAIR=hold`` (``0daabcc``), which
+leaves out its slew, capacitance and setup repair. ``make eco-grf
+PNR_ECO_REPAIR=hold`` on run 40's routed database found 14 endpoints under
+its 5 ps hold margin at FF, inserted 2 hold buffers (the worst endpoint,
+``router_wr_data[353]_reg``, from -4.9 ps to above the margin by the
+resizer's own estimate), and routed 20 nets again with no overflow. Its
+detailed route stopped once more on the pin ``op_data[358]_reg/SI``, and
+the second one ended with 0 violations after four rounds (121, 21, 21, 0),
+2,394 s for the stage.
+
+The chain to the GDS now takes that mode and its database (``93a748a``),
+and ``make gds-grf`` ran the final stage and the GDS on it (the ECO was
+not run again)::
+
+    6_final SS  setup WNS  -256.0 ps  TNS -345403.7 ps  hold WNS    10.9 ps
+    6_final FF  setup WNS    35.4 ps  TNS       0.0 ps  hold WNS     4.3 ps
+    6_final fill cells 626106
+    6_final slew and capacitance misses 2
+
+``signoff run signoff/grf.toml -j 12 --record`` at ``93a748a`` on this
+layout read::
+
+    SIGNOFF OPEN grf (not signed off): 25 passed; open: size, ir, slack, electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=-0.25737 hold_slack_ns=0.004084 timed_endpoints=24074 power_mw=150.11
+
+Setup reads -257.4 ps at SS (2,121 endpoints) and -61.3 ps at TT (900
+endpoints), hold passes at every corner in both modes, the same 2 pins are
+over the slew limit at FF, and the static drop reads 2.02% and 2.00% as
+before. The routing rules, the deck, the LVS trace and the clock checks
+pass. This record run wrote its 18 figures to ``runs/signoff.csv``.
+
+``make shift-clocks LEVEL=grf`` passes again on this layout (4,857 scan
+flops, no untimed pin), and ``make port-clocks LEVEL=grf`` reads the same
+arrivals as above to within 0.1 ps. ``make handoff-grf`` rebuilt the top's 16 views and reports from this
+layout (no banned cell, 14.3% SL). Scan shift and flat timing
+were not run again, so their figures above are of the layout before the
+two hold buffers, which change no logic.
+
 Not done
 --------
 
-The top's sign-off fails, so its release run (``signoff run --release``)
+The top's sign-off is open (not signed off), so its release run (``signoff run --release``)
 and release 1.0 were not made, and ``make signoff`` did not run as one
 command: run 40 went stage by stage from run 39's global route.
 
 Setup at SS and TT was not repaired: the worst paths run from the input
 ports, in at 500 ps, across the die, and three placement attempts have
-missed the target (row ``place_timing``). The hold miss needs a hold buffer
-on the routed database. Threshold swaps alone were tried on the routed
-database with a trial stage (the bank's swap stage adapted to the top, not
-kept): they slowed two cells of the failing path and left -0.1 ps under the
-flow's constraints, with no other cell on it that the trial's margins let
-it slow (30 ps of setup slack, 220 ps of driven slew, a faster flavour
-than R); the trial's own slack summary after the swaps (-1,272.6 ps at SS)
-disagreed with its path reports (-256.0 ps), which was not explained.
-
-The routed ECO now takes ``PNR_ECO_REPAIR=hold``, which leaves out its
-slew, capacitance and setup repair. ``make eco-grf PNR_ECO_REPAIR=hold``
-on run 40's routed database found 14 endpoints under its 5 ps hold margin
-at FF, inserted 2 hold buffers (the worst endpoint,
-``router_wr_data[353]_reg``, from -4.9 ps to above the margin by the
-resizer's own estimate), and routed 20 nets again with no overflow. Its
-detailed route stopped once more on the pin ``op_data[358]_reg/SI``, and
-the second one ended with 0 violations after four rounds (121, 21, 21, 0),
-2,394 s for the stage. The final stage's script, run on that database as
-a trial outside ``make`` and outside the build folder, read under the
-flow's constraints::
-
-    6_final SS  setup WNS  -256.0 ps  TNS -345403.7 ps  hold WNS    10.9 ps
-    6_final FF  setup WNS    35.4 ps  TNS       0.0 ps  hold WNS     4.3 ps
-    6_final slew and capacitance misses 2
-
-It was not streamed to GDS or signed off, and the chain to the GDS still
-takes the routed database, so every sign-off figure above is of the layout
-without the two hold buffers.
-
-The two slew misses at FF and the static drop of 2.02% were not worked on;
-the top's grid is laid in its floorplan, which run 40 kept from run 39.
+missed the target (row ``place_timing``). The two slew misses at FF and
+the static drop were not worked on; the top's grid is laid in its
+floorplan, which run 40 kept from run 39.
 
 The bank was not laid out again: its RTL did not change, and its layout,
 views and sign-off of run 38 stand (runs record r23).

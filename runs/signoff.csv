@@ -4,19 +4,19 @@ grf,bench_read_latency_cycles,4
 grf,bench_read_ops_per_cycle,12
 grf,bench_spill_cycles_96,24
 grf,bench_write_ops_per_cycle,8
-grf,cell_area_um2,13612.4
+grf,cell_area_um2,13613.3
 grf,core_area_um2,96408.8
 grf,die_area_um2,97084.9
 grf,excepted_endpoints,900
 grf,exceptions,6
-grf,hold_slack_ns,-0.005083
+grf,hold_slack_ns,0.004084
 grf,max_delays_ns,1
 grf,period_ns,1.111
-grf,power_mw,150.103
-grf,setup_slack_ns,-0.257364
+grf,power_mw,150.106
+grf,setup_slack_ns,-0.257365
 grf,synth_cells,64752
 grf,timed_endpoints,24074
-grf,wire_length_um,1.56598e+06
+grf,wire_length_um,1.56602e+06
 grf_bank,bench_cycles,486
 grf_bank,bench_read_latency_cycles,4
 grf_bank,bench_read_ops_per_cycle,12

@@ -21,12 +21,13 @@ constraints that time every flop behind its clock gates (runs record r23).
 The top does not, and release 1.0 has not been made. The top's repaired
 RTL (`99dddeb`: a debug access no longer waits behind back-to-back RSE
 commands, `bsp` is 64 bits, and the debug slave answers each request as
-done or refused) was laid out to GDS in run 40 and its sign-off at
-`bb2e9f8` reads SIGNOFF FAIL (runs record r24): setup misses by 257.4 ps
-at SS and 61.3 ps at TT, one hold endpoint by 5.1 ps at FF, two pins over
-the slew limit by 3.5 ps at FF, the static drop is 2.02% against 2%, and
-the size check counts 64,403 cells against 57,000. Routing, the deck, the
-LVS trace, clocks, equivalence and the function checks pass on it. Setup
+done or refused) was laid out to GDS in run 40, with two hold buffers from
+the routed ECO's hold-only mode, and its sign-off at `93a748a` reads
+SIGNOFF OPEN (runs record r24), every miss on its pending row: setup misses by 257.4 ps at SS and 61.3 ps
+at TT, two pins are over the slew limit by 3.5 ps at FF, the static drop is
+2.02% against 2%, and the size check counts 64,403 cells against 57,000.
+Hold, routing, the deck, the LVS trace, clocks, equivalence and the
+function checks pass on it. Setup
 of the top stays open after three attempts: the input ports' 500 ps budget
 leaves about 550 ps to cross the die. `make signoff` has not run as one
 command. On an empty build folder it takes about 3 hours for the bank (run
@@ -47,7 +48,7 @@ recorded under [runs/](runs/), with the run table in
 Each figure names its run and the commit that ran it. Run 38's bank comes
 from the flow of `a782815` (runs record r23), the same figures as run 34's
 from `8591cac` (runs record r21); run 40's top comes from the flow of
-`bb2e9f8` on the RTL of `01f0a6b` and run 38's bank views (runs record r24).
+`93a748a` on the RTL of `01f0a6b` and run 38's bank views (runs record r24).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -58,12 +59,12 @@ from `8591cac` (runs record r21); run 40's top comes from the flow of
 | Banned cells | 0 | 0 in the bank's final netlist and in both synthesized netlists | `make handoff-grf_bank`, run 38 |
 | SLVT share | at most 25% | bank 2.5% and top 14.3% in their final layouts | runs 38 and 40 |
 | Core clock, bank | 1.111 ns at SS | +0.8 ps at SS in the final layout, SIGNOFF PASS | run 38, `01f0a6b` |
-| Core clock, top | 1.111 ns at SS | -257.4 ps at SS and -61.3 ps at TT at sign-off; -299.3 ps at SS flat across the hierarchy | run 40, `bb2e9f8` |
-| Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top -5.1 ps at one endpoint (run 40) | runs 38 and 40 |
+| Core clock, top | 1.111 ns at SS | -257.4 ps at SS and -61.3 ps at TT at sign-off; -299.3 ps at SS flat across the hierarchy (before the hold ECO) | run 40, `93a748a` (flat: `bb2e9f8`) |
+| Hold at FF | met | bank +6.8 ps at sign-off in both modes (run 38); top met at sign-off with the hold ECO's two buffers (-5.1 ps at one endpoint without them) | runs 38 and 40 |
 | Bank outline | 2:1 at 46%, die area at most 14,200 um2 | 159.8 x 79.9 um core at 45.0%, die area 14,192.8 um2 | run 38 |
 | Bank routing | M1 to M6, a third of M6 for the top | bands blocked; no router marker | run 38 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the outline goal; the release run passes 29 with the recorded figures matched | run 38, `01f0a6b` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: failed routing, ir, drc, lvs and clocks, of which all but ir only on pending rows that nothing failed under any more (rows since removed); open: slack, electrical, size | run 40, `bb2e9f8` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; open: size, ir, slack, electrical, each on its pending row | run 40, `93a748a` |
 | Top routing | no overflow, no router violation | 0 router violations and 0 antenna violations after 14 rounds of the detailed route, from 528 overflowed edges at global route; the sign-off's routing rules pass | runs 39 and 40 |
 | Cells | about 123,000 in all | 4 x 30,253 + 64,758 = 185,770 synthesized; the size check counts 64,403 top cells against 57,000 | `01f0a6b` |
 | Static IR drop | 1% bank, 2% top | bank 0.50% (run 38); top 2.02% on VDD and 2.00% on VSS (run 40) | runs 38 and 40 |
@@ -107,27 +108,29 @@ from `8591cac` (runs record r21); run 40's top comes from the flow of
   constraints of both modes at both levels.
 - The top's layout of the current RTL (run 40, runs record r24): detailed
   route to 0 router and antenna violations in 3,107 s on twelve threads,
-  final stage and GDS with the bank's layout merged in; the sign-off's
-  routing rules, deck, LVS trace, clock checks, equivalence, gate-level
-  simulation and function checks pass on it. `make shift-clocks LEVEL=grf`
+  the routed ECO's hold-only mode (2 hold buffers, 20 nets routed again to
+  0 violations), final stage and GDS with the bank's layout merged in; the
+  sign-off's hold, routing rules, deck, LVS trace, clock checks,
+  equivalence, gate-level simulation and function checks pass on it. `make shift-clocks LEVEL=grf`
   finds no untimed pin in shift (4,857 scan flops), `make port-clocks
   LEVEL=grf` reports the top's port registers (mean arrival 616.2 ps on
   `clk`, 134.2 ps on `hclk` at SS), `make handoff-grf` built the top's 16
   views and reports (no banned cell, 14.3% SL), and scan shifts through
-  the top's 9 chains on its final netlist.
-- The top's routed ECO stage (`make eco-grf`) is out of the chain to the
-  GDS (`bb2e9f8`) and stays in the tree: on run 40, with the flow at
-  `fc8f1d4`, its second route lengthened the nets that it repaired and took
-  the final layout from -256.0 to -613.5 ps at SS (runs record r24). Its
-  hold-only mode (`0daabcc`) ran once, on run 40's routed database.
+  the top's 9 chains on its final netlist before the hold ECO.
+- The top's routed ECO repairs hold alone in the chain to the GDS
+  (`PNR_ECO_REPAIR=hold`, `0daabcc` and `93a748a`). Its full repair
+  (`PNR_ECO_REPAIR=all`) stays in the tree outside the chain: on run 40,
+  with the flow at `fc8f1d4`, its second route lengthened the nets that it
+  repaired and took the final layout from -256.0 to -613.5 ps at SS (runs
+  record r24).
 - The estimates of the top's stages follow the extracted wires of run 32
   (runs record r20), and `make place-timing` now reads the top on them.
 - The top's floorplan: the spine is 90.92 um high from the cut demand of
   run 34's global route, the debug slave's `hclk` logic is fenced beside
   its pins, the M7 pairs lie on the track grid, and the banks' early
-  capture before the tree comes from their SS view (runs record r21). None
-  has been through a routed sign-off, so the `hclk` slew and M7 spacing
-  rows stay open.
+  capture before the tree comes from their SS view (runs record r21). Run
+  40's sign-off passes the clock checks (`hclk` slew among them) and the
+  deck (M7 spacing among them).
 - The top's clock tree (`547a198`): one buffer under the clock pin feeds
   the register tree and the banks' tree, and the registers' delay stages
   are counted from the bank's SS view instead of ten fixed. In run 37 seven
@@ -149,19 +152,13 @@ Each open item has its row in `signoff/pending`.
   (`wb_num[35]` to `op_data[397]_reg`, 2,121 of 11,070 endpoints) and by
   61.3 ps at TT; FF passes. The input ports' 500 ps budget leaves about
   550 ps to cross the die, and the wires take 200 to 300 ps of it.
-- Hold of the top (`grf:slack`): one endpoint misses by 5.1 ps at FF in
-  both modes (`wb_data[417]` to `router_wr_data[353]_reg`). `make eco-grf
-  PNR_ECO_REPAIR=hold` put 2 hold buffers on run 40's routed database and
-  routed them to 0 violations, and a trial of the final stage on it reads
-  +4.3 ps of hold at FF under the flow's constraints; it is not yet in the
-  chain to the GDS, nor signed off (runs record r24).
 - Slews (`grf:electrical`): 2 pins over the 0.32 ns limit at FF in run 40,
   worst 0.3235 ns at `wire15349/A`.
 - Static IR drop (`grf:ir`): 2.02% on VDD and 2.00% on VSS in run 40
   against the top's 2% (1.96% in run 21), at the east end of `u_bank3` and
   `u_bank1`.
-- Flat timing across the hierarchy (`flat_timing_route`), on run 40's and
-  run 38's final netlists: at SS -299.3 ps in the top, -191.1 ps out of the
+- Flat timing across the hierarchy (`flat_timing_route`), on run 40's
+  final netlist before the hold ECO and run 38's: at SS -299.3 ps in the top, -191.1 ps out of the
   banks into the top, +23.0 ps into the banks and +19.2 ps inside them; FF,
   hold and shift pass.
 - Size (`size_total_cells`, `grf:size`): 185,770 synthesized cells against
@@ -173,7 +170,7 @@ Each open item has its row in `signoff/pending`.
 - Two surviving mutants, one at each level, are listed above with the
   reason no test of the specified behaviour can kill them.
 - Release 1.0 and the release run of `make signoff` have not been made;
-  the top's `signoff run --release` cannot pass while its sign-off fails.
+  the top's `signoff run --release` cannot pass while items are open.
 
 ## RTL
 
@@ -218,7 +215,7 @@ not their dates.
 | `make synth-grf_bank synth-grf` | Synthesis with the generated don't-use list |
 | `make place-grf_bank place-grf` | Floorplan, power grid, scan and placement; the top takes the routed bank's views |
 | `make cts-grf_bank route-grf_bank eco-grf_bank swap-grf_bank fix-grf_bank leaf-grf_bank final-grf_bank gds-grf_bank` | The bank's clock tree, routing, ECO on the routed database, threshold-voltage swaps, the scan-enable ECO and the clock leaf ECO that keep the other wires, fill, extraction and GDS |
-| `make cts-grf global-route-grf route-grf final-grf gds-grf` | The top's clock tree, global and detailed routing, fill, extraction and GDS with the bank's layout merged in; `make eco-grf` runs the repair on the extracted routed wires, with only the touched nets routed again, outside that chain (`PNR_ECO_REPAIR=hold` for hold buffers alone) |
+| `make cts-grf global-route-grf route-grf eco-grf final-grf gds-grf` | The top's clock tree, global and detailed routing, hold repair on the extracted routed wires with only the hold buffers' nets routed again, fill, extraction and GDS with the bank's layout merged in; `PNR_ECO_REPAIR=all` adds the slew, capacitance and setup repair, outside the chain |
 | `make place-timing` | Placed timing of each level on its func constraints, against the placement target |
 | `make flat-timing` | Timing across the hierarchy (`FLAT_STAGE=place` or `route`) |
 | `make port-clocks LEVEL=grf_bank`, then `LEVEL=grf` | Clock arrival and skew at the port registers of each interface |
@@ -229,8 +226,10 @@ not their dates.
 
 `.ci/run` passed on a clean clone with an empty HOME at `3484863` in 781 s
 (13 minutes), all 12 steps passing, with a trial of the top's final stage
-running beside it for its first ten minutes; later commits change only the
-README, the runs record and the wording of pending rows. At `4fa5ed5`, with
+running beside it for its first ten minutes. Later commits change the
+README, the runs record, the integration notes and the wording of pending
+rows, and the top's chain to the GDS after its detailed route, which no CI
+step runs. At `4fa5ed5`, with
 nothing else running on the machine, it took 689 s. The four-state check, the top's
 early check and the function checks of both levels run in the background,
 and both levels synthesize side by side. The top's function checks
